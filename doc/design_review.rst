@@ -75,8 +75,8 @@ run are placement and routing runs that the run records will hold.
      - A time-filter stage that first added F0 and F1 (36 bits) and then formed a 53-bit product needed about 826 ps
        against 813.8 ps.
      - medium
-     - The lane input register forms the symbol sum and difference, so the accumulators deliver G and D and the
-       time filter is two plain products.
+     - The accumulators form the symbol sum and difference themselves (``c v0 + c v1`` and ``c v0 - c v1`` in one
+       carry-save row), so they deliver G and D and the time filter is two plain products.
      - Worst slack per pipeline stage in the placement run (not yet run), the lane latency assertion in
        ``filter_lane``, and every bit-exact run
    * - R9

@@ -95,7 +95,8 @@ Slot admission
 ~~~~~~~~~~~~~~
 
 ``slot_ready`` is high when the core is out of reset, intake is idle (the previous slot's pilots, any dropped surplus
-pilots and the tracker update are complete) and the settings queue has a free entry. The queue has three entries, so
+pilots and the tracker update are complete) and the settings queue has a free entry. It comes from a register, so it rises one
+cycle after these conditions hold and falls in the cycle after a descriptor is taken. The queue has three entries, so
 at most three slots are in flight: one in intake, one in the lanes and one in the output. The output frees an entry
 after the slot's ``est_last`` transfer.
 
@@ -118,6 +119,10 @@ subcarrier 0 to 11. A PRB therefore has 96 pilots and a slot of N PRBs has 96N. 
 * CDM group ``g = c mod 2`` and so point ``q = groupg_point``.
 
 ``pilot_data[31:16]`` is the real part and ``pilot_data[15:0]`` the imaginary part, both signed.
+
+Intake registers each pilot in the cycle in which it is taken and decides on it one cycle later. ``pilot_ready`` also
+comes from a register, so it can stay high for one cycle after intake has stopped. The pilots taken in that time wait
+in a two-entry queue ahead of the intake pipeline, and ``pilot_ready`` stays low until the queue has room again.
 
 Pilot count rules
 ~~~~~~~~~~~~~~~~~
@@ -442,13 +447,13 @@ specification's 13. The issue hold only stops new reads, and taps already issued
    * - 1
      - Macro read
    * - 2
-     - Window read register, holding the symbol sum and difference of both groups
+     - Window read register, holding the macro's word as read
    * - 3
      - Lane input register: window select, group select, tap mask, tap coefficient
    * - 4, 5
-     - Tap products
+     - Tap products of each DMRS symbol, ``c v0`` and ``c v1``
    * - 6
-     - Accumulators complete, G and D
+     - Accumulators complete, G and D, which add ``c v0 + c v1`` and ``c v0 - c v1`` in one carry-save row
    * - 7, 8
      - Time-filter products of the real parts
    * - 8, 9

@@ -9,7 +9,7 @@ module filter_lane #(
   input  logic [2:0]   lane_tap,
   input  logic         lane_mask,
   input  logic [7:0]   lane_estimate_address,
-  input  logic [135:0] window_word,
+  input  logic [127:0] window_word,
   input  logic [15:0]  coefficient,
   input  logic [15:0]  time_sum,
   input  logic [15:0]  time_difference,
@@ -155,22 +155,22 @@ module filter_lane #(
   end
 
   // select the tap's group: taps 6 and 7 read the other group
-  // The window word holds {D, S} per group, each {real, imaginary} of 17 bits.
-  logic        cross_tap;
-  logic [67:0] group_field;
-  logic [3:0][16:0] symbol_terms;
+  // The window word holds {symbol 1, symbol 0} per group, each {real, imaginary} of 16 bits.
+  logic             cross_tap;
+  logic [63:0]      group_field;
+  logic [3:0][15:0] symbol_terms;
 
   assign cross_tap = lane_tap[2] & lane_tap[1];
-  assign group_field = cross_tap ? window_word[68*OTHER +: 68] : window_word[68*GROUP +: 68];
+  assign group_field = cross_tap ? window_word[64*OTHER +: 64] : window_word[64*GROUP +: 64];
 
-  // real sum, imaginary sum, real difference, imaginary difference
-  assign symbol_terms[0] = group_field[33:17];
-  assign symbol_terms[1] = group_field[16:0];
-  assign symbol_terms[2] = group_field[67:51];
-  assign symbol_terms[3] = group_field[50:34];
+  // symbol 0 real, symbol 0 imaginary, symbol 1 real, symbol 1 imaginary
+  assign symbol_terms[0] = group_field[31:16];
+  assign symbol_terms[1] = group_field[15:0];
+  assign symbol_terms[2] = group_field[63:48];
+  assign symbol_terms[3] = group_field[47:32];
 
   // edge 3: lane input register
-  logic [3:0][16:0] stage3_terms;
+  logic [3:0][15:0] stage3_terms;
   logic [23:0]      stage3_digits;
   logic [7:0]       stage3_address;
 
@@ -192,15 +192,15 @@ module filter_lane #(
   // verilator lint_off UNUSEDSIGNAL
   logic [3:0][103:0] tap_vectors;
   // verilator lint_on UNUSEDSIGNAL
-  logic [3:0][32:0]  stage4_partial;
-  logic [3:0][32:0]  stage4_carry;
+  logic [3:0][31:0]  stage4_partial;
+  logic [3:0][31:0]  stage4_carry;
 
   for (genvar term = 0; term < 4; term++) begin : gen_tap_product
-    assign tap_vectors[term] = booth_product(stage3_digits, 36'($signed(stage3_terms[term])), 17);
+    assign tap_vectors[term] = booth_product(stage3_digits, 36'($signed(stage3_terms[term])), 16);
 
     always_ff @(posedge lane_clock) begin
-      stage4_partial[term] <= tap_vectors[term][84:52];
-      stage4_carry[term] <= tap_vectors[term][32:0];
+      stage4_partial[term] <= tap_vectors[term][83:52];
+      stage4_carry[term] <= tap_vectors[term][31:0];
     end
   end
 
@@ -210,7 +210,7 @@ module filter_lane #(
   end
 
   // edge 5: tap products
-  logic [3:0][32:0] stage5_products;
+  logic [3:0][31:0] stage5_products;
 
   always_ff @(posedge lane_clock) begin
     stage5_first <= stage4_first;
@@ -221,19 +221,28 @@ module filter_lane #(
   end
 
   // edge 6: accumulators G (real, imaginary) and D (real, imaginary), tap 0 restarts them
+  // The symbol sum and difference are formed here, G += c v0 + c v1 and D += c v0 - c v1, in one
+  // carry-save row ahead of the accumulator adder; c (v0 - v1) = c v0 + ~(c v1) + 1 exactly.
   logic [3:0][35:0] stage6_accumulators;
 
   for (genvar term = 0; term < 4; term++) begin : gen_accumulator
-    logic [35:0] product;
+    localparam bit DIFFERENCE = term >= 2;
 
-    assign product = 36'($signed(stage5_products[term]));
+    logic [35:0] base;
+    logic [35:0] symbol0_product;
+    logic [35:0] symbol1_product;
+    logic [35:0] row_sum;
+    logic [35:0] row_carry;
+
+    assign base = stage5_first ? 36'd0 : stage6_accumulators[term];
+    assign symbol0_product = 36'($signed(stage5_products[term % 2]));
+    assign symbol1_product = 36'($signed(stage5_products[2 + term % 2])) ^ {36{DIFFERENCE}};
+    assign row_sum = base ^ symbol0_product ^ symbol1_product;
+    assign row_carry = {(base[34:0] & symbol0_product[34:0]) | (base[34:0] & symbol1_product[34:0])
+                        | (symbol0_product[34:0] & symbol1_product[34:0]), DIFFERENCE};
 
     always_ff @(posedge lane_clock) begin
-      if (stage5_first) begin
-        stage6_accumulators[term] <= product;
-      end else begin
-        stage6_accumulators[term] <= stage6_accumulators[term] + product;
-      end
+      stage6_accumulators[term] <= row_sum + row_carry;
     end
   end
 

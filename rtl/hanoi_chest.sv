@@ -243,7 +243,7 @@ module hanoi_chest
   logic [3:0][15:0]  written_pairs;
   logic [3:0]        window_read_enable;
   logic [3:0][7:0]   window_read_address;
-  logic [3:0][135:0] window_read_data;
+  logic [3:0][127:0] window_read_data;
 
   pilot_window u_window0 (
     .clock         (clk_core),
@@ -400,7 +400,7 @@ module hanoi_chest
     localparam int PAIR = lane / 2;
     localparam int GROUP = lane % 2;
 
-    logic [135:0] pair_word;
+    logic [127:0] pair_word;
 
     // select the pair's window
     assign pair_word = window_read_data[lane_window_select[PAIR]];

@@ -102,8 +102,20 @@ module pilot_intake
   logic       descriptor_flag;
   logic       length_flag;
 
-  assign slot_ready = state == STATE_IDLE && settings_free && !tracker_busy && !reset;
+  // Ready is a register for the port budget. While intake is idle, a queue entry can only be freed and the
+  // tracker can only finish, so conditions seen one cycle early still hold.
+  logic slot_ready_register;
+
+  assign slot_ready = slot_ready_register && !reset;
   assign slot_accept = slot_valid && slot_ready;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      slot_ready_register <= 1'b0;
+    end else begin
+      slot_ready_register <= state == STATE_IDLE && !slot_accept && settings_free && !tracker_busy;
+    end
+  end
 
   always_ff @(posedge clock) begin
     if (slot_accept) begin
@@ -201,6 +213,79 @@ module pilot_intake
   assign pilot_length_error = slot_end && length_flag;
   assign descriptor_error = slot_end && descriptor_flag;
 
+  // Pilot arrival register: the transfer takes one gate after the pins, and every decision on the pilot
+  // is made one cycle later. The ready register cannot see that cycle's decision, so a pilot that arrives
+  // while the intake stops waits in a two-entry skid queue; the arrival register itself never holds.
+  logic        ready_register;
+  logic        pilot_transfer;
+  logic        arrival_valid;
+  logic        arrival_last;
+  logic [31:0] arrival_data;
+  logic        arrival_clock;
+
+  assign pilot_ready = ready_register && !reset;
+  assign pilot_transfer = pilot_valid && pilot_ready;
+
+  clock_gate u_arrival_gate (
+    .clock       (clock),
+    .enable      (pilot_transfer),
+    .test_enable (scan_enable),
+    .gated_clock (arrival_clock)
+  );
+
+  always_ff @(posedge arrival_clock) begin
+    arrival_data <= pilot_data;
+    arrival_last <= pilot_last;
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      arrival_valid <= 1'b0;
+    end else begin
+      arrival_valid <= pilot_transfer;
+    end
+  end
+
+  // skid queue, oldest entry first; the queue is older than the arrival register
+  logic [1:0]       skid_valid;
+  logic [1:0]       skid_last;
+  logic [1:0][31:0] skid_data;
+  logic             head_valid;
+  logic             head_last;
+  logic [31:0]      head_data;
+  logic             pilot_take;
+  logic [1:0]       waiting_count;
+  logic [1:0]       waiting_next;
+
+  assign head_valid = skid_valid[0] || arrival_valid;
+  assign head_last = skid_valid[0] ? skid_last[0] : arrival_last;
+  assign head_data = skid_valid[0] ? skid_data[0] : arrival_data;
+  assign waiting_count = {1'b0, skid_valid[0]} + {1'b0, skid_valid[1]} + {1'b0, arrival_valid};
+  assign waiting_next = waiting_count - {1'b0, pilot_take};
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      skid_valid <= '0;
+    end else begin
+      skid_valid <= {waiting_next == 2'd2, waiting_next != 2'd0};
+    end
+  end
+
+  // Every pilot left over after the take moves into the queue. The ready rule keeps at most two waiting.
+  always_ff @(posedge clock) begin
+    if (skid_valid[1] && pilot_take) begin
+      skid_data[0] <= skid_data[1];
+      skid_last[0] <= skid_last[1];
+    end else if (arrival_valid && skid_valid[0] == pilot_take) begin
+      skid_data[0] <= arrival_data;
+      skid_last[0] <= arrival_last;
+    end
+    if (arrival_valid && skid_valid[0] && !pilot_take) begin
+      skid_data[1] <= arrival_data;
+      skid_last[1] <= arrival_last;
+    end
+  end
+
   // input position of the next pilot
   logic [3:0] input_subcarrier;
   logic       input_symbol;
@@ -208,16 +293,13 @@ module pilot_intake
   logic [8:0] input_prbs_left;
   logic       input_first_prb;
   logic       input_final;
-  logic       pilot_accept;
   logic       pad_enter;
   logic       pilot_enter;
-  logic       ready_register;
 
   assign input_final = input_subcarrier == 4'd11 && input_symbol && input_antenna == 2'd3 && input_prbs_left == 9'd0;
-  assign pilot_ready = ready_register && !reset;
-  assign pilot_accept = pilot_valid && pilot_ready;
+  assign pilot_take = head_valid && ((state == STATE_RUN && !hold) || state == STATE_DROP);
   assign pad_enter = state == STATE_PAD && !hold;
-  assign pilot_enter = (pilot_accept && state == STATE_RUN) || pad_enter;
+  assign pilot_enter = (pilot_take && state == STATE_RUN) || pad_enter;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -281,11 +363,11 @@ module pilot_intake
         end
       end
       STATE_RUN: begin
-        if (pilot_accept && input_final && pilot_last) begin
+        if (pilot_take && input_final && head_last) begin
           state_next = STATE_FINISH;
-        end else if (pilot_accept && input_final) begin
+        end else if (pilot_take && input_final) begin
           state_next = STATE_DROP;
-        end else if (pilot_accept && pilot_last) begin
+        end else if (pilot_take && head_last) begin
           state_next = STATE_PAD;
         end
       end
@@ -295,7 +377,7 @@ module pilot_intake
         end
       end
       STATE_DROP: begin
-        if (pilot_accept && pilot_last) begin
+        if (pilot_take && head_last) begin
           state_next = STATE_FINISH;
         end
       end
@@ -313,13 +395,22 @@ module pilot_intake
     endcase
   end
 
+  // Ready assumes a transfer in this cycle, so that the next cycle's transfer still finds room. The open
+  // condition repeats the RUN and DROP transitions without the descriptor input.
+  logic       intake_open;
+  logic [1:0] waiting_worst;
+
+  assign intake_open = (state == STATE_PREPARE && sequence_ready && settings_written)
+                    || ((state == STATE_RUN || state == STATE_DROP) && !(pilot_take && head_last));
+  assign waiting_worst = waiting_next + {1'b0, ready_register};
+
   always_ff @(posedge clock) begin
     if (reset) begin
       state <= STATE_WAKE;
       ready_register <= 1'b0;
     end else begin
       state <= state_next;
-      ready_register <= (state_next == STATE_RUN && !hold_next) || state_next == STATE_DROP;
+      ready_register <= intake_open && waiting_worst <= 2'd1;
     end
   end
 
@@ -327,7 +418,7 @@ module pilot_intake
   always_ff @(posedge clock) begin
     if (state == STATE_START) begin
       length_flag <= 1'b0;
-    end else if (state_next == STATE_PAD || state_next == STATE_DROP) begin
+    end else if (state == STATE_RUN && pilot_take && input_final != head_last) begin
       length_flag <= 1'b1;
     end
   end
@@ -376,7 +467,7 @@ module pilot_intake
     .gated_clock (advance_clock)
   );
 
-  // input register, no logic after the pins
+  // pilot register with its position and scrambling bits
   logic [31:0] received_data;
   logic        received_point;
   logic        received_symbol;
@@ -394,7 +485,7 @@ module pilot_intake
   end
 
   always_ff @(posedge advance_clock) begin
-    received_data <= state == STATE_PAD ? 32'd0 : pilot_data;
+    received_data <= state == STATE_PAD ? 32'd0 : head_data;
     received_point <= input_point;
     received_symbol <= input_symbol;
     received_restart <= input_subcarrier == 4'd0;
@@ -706,6 +797,8 @@ module pilot_intake
         else $error("pilot_intake: pair pushed onto a full window queue");
       assert (!(pair_complete && item_active && !item_last))
         else $error("pilot_intake: pair completed while its correlator items were still running");
+      assert (!(arrival_valid && skid_valid[1] && !pilot_take))
+        else $error("pilot_intake: pilot arrived with the skid queue full");
     end
   end
 

@@ -11,7 +11,7 @@ module pilot_window (
   output logic [15:0]  written_pairs,
   input  logic         read_enable,
   input  logic [7:0]   read_address,
-  output logic [135:0] read_data
+  output logic [127:0] read_data
 );
 
   // write queue, one pair of words
@@ -96,26 +96,11 @@ module pilot_window (
     .read_data    (memory_read_data)
   );
 
-  // symbol sum and difference per group, S = v0 + v1 and D = v0 - v1, {real, imaginary} 17 bits each
-  // The lanes' input stage has no time for these adders; the macro read stage has.
-  logic [135:0] sum_difference;
-
-  for (genvar group = 0; group < 2; group++) begin : gen_group
-    for (genvar part = 0; part < 2; part++) begin : gen_part
-      logic signed [15:0] symbol0;
-      logic signed [15:0] symbol1;
-
-      assign symbol0 = memory_read_data[64*group+16*part +: 16];
-      assign symbol1 = memory_read_data[64*group+32+16*part +: 16];
-      assign sum_difference[68*group+17*part +: 17] = 17'(symbol0) + 17'(symbol1);
-      assign sum_difference[68*group+34+17*part +: 17] = 17'(symbol0) - 17'(symbol1);
-    end
-  end
-
-  // edge 2: read register {group 1 D, group 1 S, group 0 D, group 0 S}, clocked only after a read
+  // edge 2: read register, clocked only after a read
+  // The macro output goes straight into the register, because the macro's late data leaves no room for logic.
   logic         stage1_read;
   logic         read_clock;
-  logic [135:0] stage2_read_data;
+  logic [127:0] stage2_read_data;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -133,7 +118,7 @@ module pilot_window (
   );
 
   always_ff @(posedge read_clock) begin
-    stage2_read_data <= sum_difference;
+    stage2_read_data <= memory_read_data;
   end
 
   assign read_data = stage2_read_data;
