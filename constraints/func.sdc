@@ -20,7 +20,11 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing views leave the driver out, since a timing model would count it into every arc and the
+# integrating level sees its own drivers.
+if {![info exists ::hanoi_views] || !$::hanoi_views} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # Derates on cells and nets

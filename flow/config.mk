@@ -18,7 +18,9 @@ export SYNTH_HDL_FRONTEND = slang
 # ORFS unsets SDC_FILE after synthesis, so the post-tree hook finds the SDC under a name of its own.
 export SDC_FILE = $(HANOI_ROOT)/constraints/func.sdc
 export HANOI_SDC = $(HANOI_ROOT)/constraints/func.sdc
-export ABC_CLOCK_PERIOD_IN_PS = 813.8
+# ABC maps to a delay target without wires. Placed slack ran 80 to 150 ps below ABC's in runs r03 and r04, so the
+# target leaves about 90 ps of the 813.8 ps period for wires.
+export ABC_CLOCK_PERIOD_IN_PS = 720
 
 # Memories
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
@@ -61,15 +63,12 @@ export PLACE_DENSITY = 0.62
 # The fenced pass-through stages made the placer diverge at its stock step (GPL-0307).
 export MAX_PLACE_STEP_COEF = 1.02
 export HOLD_SLACK_MARGIN = 10
-export POST_GLOBAL_PLACE_TCL = $(HANOI_ROOT)/flow/release_scan_enable.tcl
-
-# Clock tree
-# Port budgets follow the built tree, so timing repair waits for the SDC to be read again.
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(HANOI_ROOT)/flow/post_cts.tcl
-
-# Final report
-export PRE_FINAL_REPORT_TCL = $(HANOI_ROOT)/flow/layer_rc.tcl
+# Scan chains are stitched by location once global placement is done.
+export POST_GLOBAL_PLACE_TCL = $(HANOI_ROOT)/flow/post_global_place.tcl
+export SCAN_CHAINS = $(RESULTS_DIR)/scan_chains.txt
 
 # Supply pins of cells added by detailed placement and repair
 export POST_DETAIL_PLACE_TCL = $(HANOI_ROOT)/flow/connect_supplies.tcl
+
+# Clock tree, routing and the final report follow in their own file, so that changing them redoes no placement
+include $(HANOI_ROOT)/flow/config_route.mk

@@ -2,7 +2,7 @@
 
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_WORK := $(FLOW_ROOT)/build/flow
+FLOW_WORK ?= $(FLOW_ROOT)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/hanoi_chest/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/hanoi_chest/base
 FLOW_CHECKS := $(FLOW_WORK)/checks
@@ -14,6 +14,8 @@ FLOW_THREADS := 8
 # DFFHQx4 and DFFLQx4 have no scan twin; the scan flip-flops stay free for sizing.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_*
 
+FLOW_DESIGN_FILES := $(if $(FLOW_RTL),$(FLOW_RTL),$(shell python3 -c 'import json, sys; \
+                      print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_ROOT)/design.json))
 FLOW_RTL_ARG := $(if $(FLOW_RTL),FLOW_RTL="$(FLOW_RTL)")
 FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
             NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_RTL_ARG)
@@ -22,17 +24,40 @@ FLOW_RUN = $(FLOW_MAKE) WORK_HOME=$(FLOW_TESTS) run
 FLOW_PYTHON = openroad -python -no_splash -exit
 FLOW_EXPECT = $(FLOW_ROOT)/scripts/flow/expect_failure.sh
 
-FLOW_SOURCES = $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/synth_keep.tcl $(FLOW_ROOT)/flow/register_names.py \
-               $(FLOW_ROOT)/flow/register_names.tcl $(FLOW_ROOT)/constraints/func.sdc
 FLOW_OUTLINE := $(FLOW_WORK)/outline.txt
 FLOW_CHECK_DB ?= $(FLOW_RESULTS)/3_place.odb
+FLOW_STAMPS := $(FLOW_WORK)/stamps
+FLOW_STAMP = $(FLOW_ROOT)/scripts/flow/stamp.sh
+FLOW_TIMING = FLOW_REPORT_SDC=$(FLOW_ROOT)/constraints/func.sdc $(FLOW_ORFS) run \
+              RUN_SCRIPT=$(FLOW_ROOT)/scripts/flow/timing_report.tcl
 
-.PHONY: synth floorplan global_place place flow_checks flow_tests clean_flow
+.PHONY: synth floorplan global_place place cts grt route final gds views scan-shift flow_checks flow_tests clean_flow FORCE
+
+# Content stamps
+# Each stage is redone when the content of its own inputs changes. Dates would redo every stage after a checkout.
+$(FLOW_STAMPS)/synth: FORCE
+	@$(FLOW_STAMP) $@ $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/synth_keep.tcl $(FLOW_ROOT)/flow/register_names.py \
+	  $(FLOW_ROOT)/flow/register_names.tcl $(FLOW_ROOT)/constraints/func.sdc $(FLOW_ROOT)/design.json \
+	  $(addprefix $(FLOW_ROOT)/,$(FLOW_DESIGN_FILES))
+
+$(FLOW_STAMPS)/floorplan: FORCE
+	@$(FLOW_STAMP) $@ $(FLOW_ROOT)/flow/floorplan.py $(FLOW_ROOT)/flow/scan_swap.tcl $(FLOW_ROOT)/flow/pdn.tcl
+
+$(FLOW_STAMPS)/place: FORCE
+	@$(FLOW_STAMP) $@ $(FLOW_ROOT)/flow/post_global_place.tcl $(FLOW_ROOT)/flow/release_scan_enable.tcl \
+	  $(FLOW_ROOT)/flow/scan_stitch.tcl $(FLOW_ROOT)/flow/connect_supplies.tcl
+
+$(FLOW_STAMPS)/cts: FORCE
+	@$(FLOW_STAMP) $@ $(FLOW_ROOT)/flow/config_route.mk $(FLOW_ROOT)/flow/cts_prepare.tcl $(FLOW_ROOT)/flow/post_cts.tcl \
+	  $(FLOW_ROOT)/flow/clock_balance.tcl
+
+$(FLOW_STAMPS)/final: FORCE
+	@$(FLOW_STAMP) $@ $(FLOW_ROOT)/flow/layer_rc.tcl
 
 # Synthesis
 synth: $(FLOW_RESULTS)/1_synth.odb
 
-$(FLOW_RESULTS)/1_synth.odb: $(FLOW_SOURCES) $(wildcard $(FLOW_ROOT)/rtl/*.sv) $(FLOW_RTL)
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth
 	$(FLOW_ORFS) clean_synth
 	$(FLOW_ORFS) synth
 	python3 $(FLOW_ROOT)/scripts/flow/synth_report.py $(FLOW_REPORTS)/synth_stat.txt $(FLOW_RESULTS)/1_2_yosys.v \
@@ -41,10 +66,10 @@ $(FLOW_RESULTS)/1_synth.odb: $(FLOW_SOURCES) $(wildcard $(FLOW_ROOT)/rtl/*.sv) $
 # Floorplan: outline, scan flip-flops, macros, pins, taps and power grid
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
-$(FLOW_OUTLINE): $(FLOW_RESULTS)/1_synth.odb $(FLOW_ROOT)/flow/floorplan.py
+$(FLOW_OUTLINE): $(FLOW_RESULTS)/1_synth.odb $(FLOW_STAMPS)/floorplan
 	$(FLOW_PYTHON) $(FLOW_ROOT)/flow/floorplan.py outline $< $@
 
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_OUTLINE) $(FLOW_ROOT)/flow/scan_swap.tcl $(FLOW_ROOT)/flow/pdn.tcl
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_OUTLINE)
 	$(FLOW_ORFS) clean_floorplan
 	$(FLOW_ORFS) DIE_AREA="$$(sed -n 1p $(FLOW_OUTLINE))" CORE_AREA="$$(sed -n 2p $(FLOW_OUTLINE))" do-2_1_floorplan
 	$(FLOW_PYTHON) $(FLOW_ROOT)/flow/floorplan.py place $(FLOW_RESULTS)/2_1_floorplan.odb \
@@ -54,21 +79,71 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_OUTLINE) $(FLOW_ROOT)/flow/scan_swap.tcl
 # Global placement; the pins are placed already, so the pin placer is skipped
 global_place: $(FLOW_RESULTS)/3_3_place_gp.odb
 
-$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/place
 	$(FLOW_ORFS) clean_place
 	$(FLOW_ORFS) do-3_1_place_gp_skip_io
 	cp $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb $(FLOW_RESULTS)/3_2_place_iop.odb
 	$(FLOW_ORFS) do-3_3_place_gp
 	mkdir -p $(FLOW_CHECKS)
-	FLOW_DB=$@ FLOW_REPORT=$(FLOW_CHECKS)/global_place_timing.txt \
-	  $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/flow/timing_report.tcl
+	FLOW_DB=$@ FLOW_REPORT=$(FLOW_CHECKS)/global_place_timing.txt $(FLOW_TIMING)
 
 # Resizing and detailed placement, then the placement checks
 place: $(FLOW_RESULTS)/3_place.odb
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(FLOW_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
-	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk flow_checks
+	FLOW_DB=$@ FLOW_REPORT=$(FLOW_CHECKS)/detail_place_timing.txt $(FLOW_TIMING)
+	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk flow_checks FLOW_WORK=$(FLOW_WORK) FLOW_CHECK_DB=$@
+
+# Clock tree, with timing repair against the propagated clocks
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts
+	$(FLOW_ORFS) clean_cts
+	$(FLOW_ORFS) do-4_1_cts do-4_cts
+	FLOW_DB=$@ FLOW_REPORT=$(FLOW_CHECKS)/cts_timing.txt $(FLOW_TIMING)
+	FLOW_DB=$@ FLOW_REPORT=$(FLOW_CHECKS)/cts_clocks.txt FLOW_REPORT_SDC=$(FLOW_ROOT)/constraints/func.sdc \
+	  $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/flow/clock_report.tcl
+
+# Global routing, with repair on its parasitics
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
+	$(FLOW_ORFS) clean_route
+	$(FLOW_ORFS) do-5_1_grt
+	FLOW_DB=$@ FLOW_REPORT=$(FLOW_CHECKS)/grt_timing.txt $(FLOW_TIMING)
+
+# Detailed routing and filler cells
+route: $(FLOW_RESULTS)/5_route.odb
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Metal fill, final database, netlist, extraction and report
+final: $(FLOW_RESULTS)/6_final.odb
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final
+	$(FLOW_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+# Stream out, the SRAMs as empty cells
+gds: $(FLOW_RESULTS)/6_final.gds
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
+	$(FLOW_ORFS) do-gds
+
+# Hand-off views: GDS, abstract, timing models of both corners, netlist, parasitics and constraints
+FLOW_VIEWS := $(FLOW_WORK)/views
+
+views: $(FLOW_VIEWS)/hanoi_chest.lef
+
+$(FLOW_VIEWS)/hanoi_chest.lef: $(FLOW_RESULTS)/6_final.gds $(FLOW_ROOT)/flow/views.tcl
+	mkdir -p $(FLOW_VIEWS)
+	$(FLOW_ORFS) CORNERS=fast VIEWS_DIR=$(FLOW_VIEWS) RUN_LOG_NAME_STEM=views_fast run \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/views.tcl
+	$(FLOW_ORFS) CORNERS=slow VIEWS_DIR=$(FLOW_VIEWS) RUN_LOG_NAME_STEM=views_slow run \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/views.tcl
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_VIEWS)/hanoi_chest.gds
+	cp $(FLOW_ROOT)/constraints/shift.sdc $(FLOW_VIEWS)/hanoi_chest_shift.sdc
 
 # Checks on the placed design (FLOW_CHECK_DB, detailed placement by default)
 flow_checks:
@@ -91,6 +166,15 @@ flow_tests:
 	  $(FLOW_RUN) RUN_SCRIPT=$(FLOW_ROOT)/scripts/flow/case_db.tcl >> $(FLOW_TESTS)/case_db.log
 	FLOW_CASE=$(FLOW_CHECK_DB) FLOW_CHANGE=$(FLOW_CASES)/macro_rotated.tcl FLOW_DB=$(FLOW_TESTS)/macro_rotated.odb \
 	  $(FLOW_RUN) RUN_SCRIPT=$(FLOW_ROOT)/scripts/flow/case_db.tcl >> $(FLOW_TESTS)/case_db.log
+	FLOW_CASE=$(FLOW_CHECK_DB) FLOW_CHANGE=$(FLOW_CASES)/chain_cut.tcl FLOW_DB=$(FLOW_TESTS)/chain_cut.odb \
+	  $(FLOW_RUN) RUN_SCRIPT=$(FLOW_ROOT)/scripts/flow/case_db.tcl >> $(FLOW_TESTS)/case_db.log
+	FLOW_CASE=$(FLOW_CHECK_DB) FLOW_CHANGE=$(FLOW_CASES)/scan_clock_inverted.tcl \
+	  FLOW_DB=$(FLOW_TESTS)/scan_clock_inverted.odb \
+	  $(FLOW_RUN) RUN_SCRIPT=$(FLOW_ROOT)/scripts/flow/case_db.tcl >> $(FLOW_TESTS)/case_db.log
+	$(FLOW_EXPECT) scan_stitch "scan_stitch: clock net" $(FLOW_TESTS)/scan_stitch.log \
+	  env FLOW_CASE=$(FLOW_TESTS)/scan_clock_inverted.odb FLOW_CHANGE=$(FLOW_ROOT)/flow/scan_stitch.tcl \
+	  FLOW_DB=$(FLOW_TESTS)/scan_stitch_case.odb SCAN_CHAINS=$(FLOW_TESTS)/scan_stitch_case.chains \
+	  $(FLOW_RUN) RUN_SCRIPT=$(FLOW_ROOT)/scripts/flow/case_db.tcl
 	$(FLOW_EXPECT) chain_fanout "chain_fanout: FAIL" $(FLOW_TESTS)/chain_fanout.log \
 	  $(FLOW_PYTHON) $(FLOW_ROOT)/scripts/flow/chain_fanout.py $(FLOW_TESTS)/chain_fanout.odb
 	$(FLOW_EXPECT) vt_share "vt_share: FAIL" $(FLOW_TESTS)/vt_share.log \
@@ -107,9 +191,21 @@ flow_tests:
 	$(FLOW_EXPECT) floorplan_orientation "only R0 and MY" $(FLOW_TESTS)/floorplan_orientation.log \
 	  $(FLOW_PYTHON) $(FLOW_ROOT)/scripts/flow/floorplan_check.py $(FLOW_TESTS)/macro_rotated.odb \
 	  $(FLOW_ROOT)/flow/config.mk $(FLOW_WORK)/floorplan.json
+	$(FLOW_EXPECT) floorplan_chain "chain 3 forks or breaks" $(FLOW_TESTS)/floorplan_chain.log \
+	  $(FLOW_PYTHON) $(FLOW_ROOT)/scripts/flow/floorplan_check.py $(FLOW_TESTS)/chain_cut.odb \
+	  $(FLOW_ROOT)/flow/config.mk $(FLOW_WORK)/floorplan.json
+	$(FLOW_EXPECT) scan_shift "scan_shift_sim: FAIL" $(FLOW_TESTS)/scan_shift.log \
+	  python3 $(FLOW_ROOT)/scripts/flow/scan_shift_sim.py $(FLOW_TESTS)/chain_cut.odb $(FLOW_RESULTS)/scan_chains.txt \
+	  $(FLOW_TESTS)/scan_shift
 	$(FLOW_EXPECT) floorplan_report "no floorplan report" $(FLOW_TESTS)/floorplan_report.log \
 	  $(FLOW_PYTHON) $(FLOW_ROOT)/scripts/flow/floorplan_check.py $(FLOW_CHECK_DB) $(FLOW_ROOT)/flow/config.mk \
 	  $(FLOW_TESTS)/missing.json
+
+# Shift simulation through every chain of a stitched database
+SCAN_DB ?= $(FLOW_RESULTS)/6_final.odb
+scan-shift:
+	FLOW_HOME=$(FLOW_HOME) python3 $(FLOW_ROOT)/scripts/flow/scan_shift_sim.py $(SCAN_DB) $(FLOW_RESULTS)/scan_chains.txt \
+	  $(FLOW_CHECKS)/scan_shift
 
 clean_flow:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(FLOW_CHECKS) \

@@ -1,10 +1,53 @@
 # Hanoi-ChEst timing repair after the clock tree
 
+# Hang each SRAM clock pin on the register tree beside it
+# The pin joins the input net of the nearest leaf buffer, so the macro is clocked one buffer ahead of the flops
+# around it. That gives its read path more time and its inputs more hold margin, as the plan's hold budget asks.
+set block [ord::get_db_block]
+foreach entry $::hanoi_macro_clocks {
+  lassign $entry name root
+  set inst [$block findInst $name]
+  set pin [$inst findITerm clk]
+  set box [$pin getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+  set nearest ""
+  set nearest_distance 0
+  foreach buffer [$block getInsts] {
+    if {![string match "clkbuf_leaf_*_$root" [$buffer getName]]} {
+      continue
+    }
+    lassign [$buffer getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $buffer
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest eq ""} {
+    error "post_cts: no leaf buffer of $root for $name"
+  }
+
+  set upper [[$nearest findITerm A] getNet]
+  $pin connect $upper
+  puts [format "post_cts: %s clocked from %s, %.1f um from leaf buffer %s" $name [$upper getName] \
+    [expr {$nearest_distance / 1000.0}] [$nearest getName]]
+}
+
 # Read the constraints again with the tree built
 # Port budgets count from the mean clock arrival at the registers, which only the built tree gives.
 set ::clock_tree_built 1
 source $::env(HANOI_SDC)
 estimate_parasitics -placement
+
+# Bring the gated register groups to the ungated ones' arrival, then read the budgets again
+source [file join [file dirname [info script]] clock_balance.tcl]
+source $::env(HANOI_SDC)
+estimate_parasitics -placement
+
+# Save the tree before repair, for the clock and timing reports
+orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 
 # Repair setup and hold, then legalise
 repair_timing_helper

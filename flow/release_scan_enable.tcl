@@ -12,6 +12,3 @@ if {$released == 0} {
   error "release_scan_enable: no scan enable buffer found"
 }
 puts "release_scan_enable: $released scan enable buffers free for resizing"
-
-# Tie the supply pins of the buffers that timing-driven placement added
-global_connect

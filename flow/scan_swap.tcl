@@ -42,6 +42,7 @@ foreach inst [$block getInsts] {
 }
 
 # Drive the scan enables through two levels of buffers, 32 loads each
+# A net may not share its buffer's name, since the netlist would then declare one name twice.
 # One net of 17,000 loads keeps the resizer busy for hours. Groups in name order keep each buffer's loads in one
 # register bank, so that placement puts the buffer among them. The buffers stay dont_touch until global placement
 # is done (release_scan_enable.tcl), since its buffer removal would undo the tree.
@@ -52,7 +53,7 @@ set leaves {}
 set pins [lmap entry [lsort -index 0 $enables] {lindex $entry 1}]
 for {set first 0} {$first < [llength $pins]} {incr first $group} {
   set name scan_enable_leaf_[llength $leaves]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_output]
   set buffer [odb::dbInst_create $block $leaf_master $name]
   [$buffer findITerm Y] connect $net
   foreach pin [lrange $pins $first [expr {$first + $group - 1}]] {
@@ -63,7 +64,7 @@ for {set first 0} {$first < [llength $pins]} {incr first $group} {
 set trunks 0
 for {set first 0} {$first < [llength $leaves]} {incr first $group} {
   set name scan_enable_trunk_$trunks
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_output]
   set buffer [odb::dbInst_create $block $trunk_master $name]
   [$buffer findITerm A] connect $scan_enable
   [$buffer findITerm Y] connect $net

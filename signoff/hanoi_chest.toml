@@ -3,10 +3,15 @@ include = "signoff/hanoi_chest.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's work folder and final stage; a trial run is judged with -D work=build/NAME -D final=STAGE
+[vars]
+work = "build/flow"
+final = "6_final"
+
 [files]
-synth = "build/flow/results/asap7/hanoi_chest/base/1_synth.v"
-odb = "build/flow/results/asap7/hanoi_chest/base/6_final.odb"
-gds = "build/flow/results/asap7/hanoi_chest/base/6_final.gds"
+synth = "$work/results/asap7/hanoi_chest/base/1_2_yosys.v"
+odb = "$work/results/asap7/hanoi_chest/base/$final.odb"
+gds = "$work/results/asap7/hanoi_chest/base/6_final.gds"
 
 [[mode]]
 name = "func"

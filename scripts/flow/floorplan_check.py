@@ -236,6 +236,101 @@ def check_pins(block, report, row_start):
     print(f"floorplan_check: {len(centres)} ports checked against the edge table")
 
 
+CHAIN_COUNT = 17
+CORE_CHAINS = 16
+CHAIN_BALANCE = 0.10
+PASSING = re.compile(r"^(BUF|HB|INV)")
+
+
+def driver_port(net, block):
+    # Follow buffers back to the port that drives the net
+    for _ in range(64):
+        for bterm in net.getBTerms():
+            if bterm.getIoType() == "INPUT":
+                return bterm.getName()
+        driver = None
+        for iterm in net.getITerms():
+            if iterm.isOutputSignal():
+                driver = iterm.getInst()
+        if driver is None or not PASSING.match(driver.getMaster().getName()):
+            return None
+        net = driver.findITerm("A").getNet()
+        if net is None:
+            return None
+    return None
+
+
+def clock_port(inst, block):
+    # Follow the clock pin back through buffers and clock gates
+    net = inst.findITerm("CLK").getNet()
+    for _ in range(64):
+        if net is None:
+            return None
+        for bterm in net.getBTerms():
+            if bterm.getIoType() == "INPUT":
+                return bterm.getName()
+        driver = None
+        for iterm in net.getITerms():
+            if iterm.isOutputSignal():
+                driver = iterm.getInst()
+        if driver is None:
+            return None
+        master = driver.getMaster().getName()
+        if master.startswith("ICG"):
+            net = driver.findITerm("CLK").getNet()
+        elif PASSING.match(master):
+            net = driver.findITerm("A").getNet()
+        else:
+            return None
+    return None
+
+
+def scan_out_port(net):
+    # Follow buffers forward to the scan output port that the net reaches
+    for _ in range(64):
+        if net is None:
+            return None
+        for bterm in net.getBTerms():
+            if bterm.getName().startswith("scan_out["):
+                return bterm.getName()
+        loads = [iterm.getInst() for iterm in net.getITerms() if iterm.isInputSignal()]
+        if len(loads) != 1 or not loads[0].getMaster().getName().startswith("BUF"):
+            return None
+        net = loads[0].findITerm("Y").getNet()
+    return None
+
+
+def drives_scan_out(inst):
+    return scan_out_port(inst.findITerm("Y").getNet()) is not None
+
+
+def next_stage(net):
+    # The scan inputs and output gates that a chain net reaches, through buffers and inverters
+    found = []
+    pending = [(net, 0)]
+    seen = set()
+    while pending:
+        current, inversions = pending.pop()
+        if current.getName() in seen:
+            continue
+        seen.add(current.getName())
+        for iterm in current.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            master = inst.getMaster().getName()
+            pin = iterm.getMTerm().getName()
+            if master.startswith("SDF") and pin == "SI":
+                found.append((inst, inversions))
+            elif master.startswith("AND2") and drives_scan_out(inst):
+                found.append((inst, inversions))
+            elif PASSING.match(master):
+                output = inst.findITerm("Y").getNet()
+                if output is not None:
+                    pending.append((output, inversions + (1 if master.startswith("INV") else 0)))
+    return found
+
+
 def check_scan(block):
     plain = [inst.getName() for inst in block.getInsts()
              if re.match(r"^(DFF|ASYNC_DFF|DH|DL)", inst.getMaster().getName())]
@@ -244,10 +339,59 @@ def check_scan(block):
         fail(f"{len(plain)} flip-flops are not scan flip-flops, such as {plain[0]}")
     if not scan:
         fail("no scan flip-flop in the design")
-    enables = {inst.findITerm("SE").getNet().getName() if inst.findITerm("SE").getNet() else None for inst in scan}
-    if None in enables:
+        return
+    if any(inst.findITerm("SE").getNet() is None for inst in scan):
         fail("a scan flip-flop has no scan enable")
-    print(f"floorplan_check: {len(scan)} scan flip-flops; chains are not stitched yet and not judged here")
+
+    # Trace each chain from its scan input to its gated scan output
+    stitched = set()
+    lengths = []
+    for chain in range(CHAIN_COUNT):
+        port = block.findBTerm(f"scan_in[{chain}]")
+        if port is None or port.getNet() is None:
+            fail(f"scan_in[{chain}] drives nothing")
+            return
+        wanted = "clk_ring" if chain == CORE_CHAINS else "clk_core"
+        net = port.getNet()
+        length = 0
+        last = None
+        while True:
+            stages = next_stage(net)
+            if len(stages) != 1:
+                fail(f"chain {chain} forks or breaks after {length} flip-flops ({len(stages)} next stages)")
+                return
+            inst, _ = stages[0]
+            if inst.getMaster().getName().startswith("AND2"):
+                break
+            if inst.getName() in stitched:
+                fail(f"chain {chain} reaches {inst.getName()} a second time")
+                return
+            stitched.add(inst.getName())
+            clock = clock_port(inst, block)
+            if clock != wanted:
+                fail(f"chain {chain} holds {inst.getName()} clocked from {clock}, not {wanted}")
+            length += 1
+            last = inst
+            net = inst.findITerm("QN").getNet()
+        gate = inst
+        enables = [iterm.getNet() for iterm in gate.getITerms() if iterm.isInputSignal() and iterm.getNet()]
+        if not any(driver_port(enable, block) == "scan_en" for enable in enables):
+            fail(f"scan_out[{chain}] is not gated by scan_en")
+        if scan_out_port(gate.findITerm("Y").getNet()) != f"scan_out[{chain}]":
+            fail(f"chain {chain} ends on {gate.getName()}, which does not drive scan_out[{chain}]")
+        if last is not None and last.getName().split("$")[0].endswith("first_stage"):
+            fail(f"chain {chain} ends on the synchronizer stage {last.getName()}")
+        lengths.append(length)
+
+    left = len(scan) - len(stitched)
+    if left:
+        fail(f"{left} scan flip-flops are on no chain")
+    spread = (max(lengths) - min(lengths)) / min(lengths) if min(lengths) else 1.0
+    if spread > CHAIN_BALANCE:
+        fail(f"chains range from {min(lengths)} to {max(lengths)} flip-flops, over {CHAIN_BALANCE:.0%} apart")
+    core = lengths[:CORE_CHAINS]
+    print(f"floorplan_check: {len(scan)} scan flip-flops on {CHAIN_COUNT} chains; clk_core chains {min(core)} to "
+          f"{max(core)}, clk_ring chain {lengths[CORE_CHAINS]}, spread {spread:.1%}")
 
 
 def main():

@@ -4,6 +4,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(FLOW_DB)
+set ::clock_tree_built [expr {[string index [file tail $::env(FLOW_DB)] 0] >= 4}]
 read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement

@@ -1,0 +1,78 @@
+# Hanoi-ChEst clock tree report
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set stage [file tail $::env(FLOW_DB)]
+load_design $stage 2_floorplan.sdc
+set ::clock_tree_built 1
+source $::env(FLOW_REPORT_SDC)
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# Insertion delay and skew at the slow corner, registers and SRAMs apart
+set report [open $::env(FLOW_REPORT) w]
+puts $report "design $stage, slow corner, placement parasitics, propagated clocks"
+puts $report [format "%-10s %-10s %7s %9s %9s %9s %9s" clock sinks count min_ps mean_ps max_ps skew_ps]
+set failed 0
+foreach clock {clk_core clk_ring} {
+  set pins [all_registers -clock [get_clocks $clock] -clock_pins]
+  set groups [dict create registers {} macros {}]
+  foreach pin $pins {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    set kind [expr {[string match fakeram_* $cell] ? "macros" : "registers"}]
+    dict lappend groups $kind $pin
+  }
+  dict for {kind members} $groups {
+    if {[llength $members] == 0} {
+      continue
+    }
+    set arrivals {}
+    foreach pin $members {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+        puts "clock_report: no arrival at [get_full_name $pin]"
+        incr failed
+        continue
+      }
+      lappend arrivals $arrival
+    }
+    if {[llength $arrivals] == 0} {
+      continue
+    }
+    set sorted [lsort -real $arrivals]
+    set total 0.0
+    foreach arrival $sorted {
+      set total [expr {$total + $arrival}]
+    }
+    set low [lindex $sorted 0]
+    set high [lindex $sorted end]
+    puts $report [format "%-10s %-10s %7d %9.1f %9.1f %9.1f %9.1f" $clock $kind [llength $sorted] $low \
+      [expr {$total / [llength $sorted]}] $high [expr {$high - $low}]]
+  }
+}
+
+# Utilization of the core
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / 1e6}]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / 1e6}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {![string match FILLER* [$master getName]] && ![string match DECAP* [$master getName]]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+puts $report [format "core_um2 %.1f cells_um2 %.1f macros_um2 %.1f utilization_pct %.1f" $core_area $cell_area \
+  $macro_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+close $report
+
+set table [open $::env(FLOW_REPORT)]
+puts [read $table]
+close $table
+if {$failed > 0} {
+  puts "clock_report: FAIL, $failed clock pins without an arrival"
+  exit 1
+}
