@@ -179,7 +179,8 @@ symbol index ``l`` is
 
 The hardware forms ``k T[q]`` by accumulation, one step per subcarrier. To keep the loop short, the low 20 bits
 accumulate every cycle and their carry enters the high 20 bits one cycle later. The missing carry is added back before
-the phase is used, so the sum stays exact modulo ``2^40``.
+the phase is used, so the sum stays exact modulo ``2^40``. The offset unit takes six cycles from the intake register
+to the derotated pilot, and it advances only while intake does not hold.
 
 The top ten bits ``p = phase[39:30]`` select cosine and sine from a quarter-wave table
 ``W[i] = floor(32767 sin(2 pi (i + 0.5) / 1024) + 0.5)`` for ``i`` from 0 to 255, with quadrant ``u = p[9:8]`` and
@@ -641,10 +642,13 @@ Modes and scan
 The modes are ``func`` and ``shift``. Scan is full: every flip-flop is swapped for an ``SDFH`` scan flip-flop after
 synthesis and stitched by placement into 17 chains, 16 on ``clk_core`` (``scan_in[15:0]`` to ``scan_out[15:0]``) and
 chain 16 on ``clk_ring``, balanced within 10% in length. ``scan_en`` drives the clock gates' test enable and the scan
-enables and gates ``scan_out``, which is therefore constant in ``func``. Both clocks run at 10 ns in ``shift``.
+enables and gates ``scan_out``, which is therefore constant in ``func``. Both clocks run at 10 ns in ``shift``. An
+``SDFH`` flip-flop has only a QN output, so a chain inverts the shifted bit once a stage. No chain mixes clocks, so no
+lockup latch is needed, and no chain ends on a synchronizer's first stage.
 
-Clock gates are explicit ``clock_gate`` instances on each lane, each window's read register, the pass-through data
-stages (enabled by valid) and the coefficient working registers.
+Clock gates are explicit ``clock_gate`` instances on each lane, each window's queue and read register, the
+pass-through data stages (enabled by valid), the coefficient registers, and the registers of intake, the offset unit,
+the tracker and the estimate output that load only on an enable.
 
 Floorplan
 ---------

@@ -95,6 +95,7 @@ module estimate_output
   output_state_t output_state;
   logic          slot_load;
   logic          output_swap;
+  logic [8:0]    slot_prb_count;
   logic [11:0]   last_subcarrier;
   logic          last_transfer;
 
@@ -103,8 +104,14 @@ module estimate_output
   always_ff @(posedge clock) begin
     if (slot_load) begin
       output_swap <= output_settings.group_point[0] & !output_settings.group_point[1];
-      last_subcarrier <= 12'({output_settings.prb_count, 3'd0}) + 12'({output_settings.prb_count, 2'd0}) - 12'd1;
+      slot_prb_count <= output_settings.prb_count;
     end
+  end
+
+  // The last subcarrier follows the PRB count one cycle later, to keep the queue select off its adder. The
+  // slot's first block ends four cycles after the load at the earliest, so no old value is ever used.
+  always_ff @(posedge clock) begin
+    last_subcarrier <= 12'({slot_prb_count, 3'd0}) + 12'({slot_prb_count, 2'd0}) - 12'd1;
   end
 
   // Stream 0 reads group 0 (ports 0 and 1) and stream 1 reads group 1 (ports 2 and 3) one block of four
@@ -278,20 +285,56 @@ module estimate_output
 
   // One table serves both streams: the phase is constant over a block's four reads, so stream 0 takes the
   // table for even antennas and stream 1 for odd ones, and stream 1 rotates one cycle behind stream 0.
-  logic [1:0][9:0]    phase_index;
-  logic [9:0]         read1_table_index;
-  logic signed [15:0] table_cosine;
-  logic signed [15:0] table_sine;
+  // The table is read in quadrant 0 for W[i] and W[255 - i] ahead of the read stage 1 register; the
+  // quadrant then swaps them, and its signs negate the Booth digits of the rotation, so no negation
+  // follows the table.
+  logic [1:0][9:0] phase_index;
+  logic [9:0]      table_index;
+  logic [15:0]     table_rising;
+  logic [15:0]     table_falling;
+  logic [1:0]      read1_quadrant;
+  logic [15:0]     read1_rising;
+  logic [15:0]     read1_falling;
+  logic [15:0]     table_cosine;
+  logic [15:0]     table_sine;
+  logic [23:0]     table_cosine_digits;
+  logic [23:0]     table_sine_digits;
 
-  always_ff @(posedge rotate_clock) begin
-    read1_table_index <= read_antenna[0] ? phase_index[1] : phase_index[0];
-  end
+  // Booth radix-4 digits of (negate ? -1 : 1) multiplier, three bits {negative, two, one} each
+  function automatic logic [23:0] booth_digits(input logic [15:0] multiplier, input logic negate);
+    logic [16:0] source;
+    source = {multiplier, 1'b0};
+    for (int digit = 0; digit < 8; digit++) begin
+      logic [2:0] bits;
+      logic       negative;
+      logic       two;
+      logic       one;
+      bits = source[2*digit +: 3];
+      negative = (bits[2] && !(bits[1] && bits[0])) ^ negate;
+      two = bits == 3'b011 || bits == 3'b100;
+      one = bits[0] ^ bits[1];
+      booth_digits[3*digit +: 3] = {negative, two, one};
+    end
+  endfunction
+
+  assign table_index = read_antenna[0] ? phase_index[1] : phase_index[0];
 
   phase_to_iq u_phase_to_iq (
-    .phase  (read1_table_index),
-    .cosine (table_cosine),
-    .sine   (table_sine)
+    .phase  ({2'd0, table_index[7:0]}),
+    .cosine (table_falling),
+    .sine   (table_rising)
   );
+
+  always_ff @(posedge rotate_clock) begin
+    read1_quadrant <= table_index[9:8];
+    read1_rising <= table_rising;
+    read1_falling <= table_falling;
+  end
+
+  assign table_cosine = read1_quadrant[0] ? read1_rising : read1_falling;
+  assign table_sine = read1_quadrant[0] ? read1_falling : read1_rising;
+  assign table_cosine_digits = booth_digits(table_cosine, read1_quadrant[1] ^ read1_quadrant[0]);
+  assign table_sine_digits = booth_digits(table_sine, read1_quadrant[1]);
 
   // saturate to 16 bits
   function automatic logic [15:0] saturate(input logic signed [17:0] value);
@@ -312,23 +355,6 @@ module estimate_output
     sum = first ^ second ^ third;
     carry = ((first & second) | (first & third) | (second & third)) << 1;
     carry_save = {sum, carry};
-  endfunction
-
-  // Booth radix-4 digits of a 16-bit multiplier, three bits {negative, two, one} each
-  function automatic logic [23:0] booth_digits(input logic [15:0] multiplier);
-    logic [16:0] source;
-    source = {multiplier, 1'b0};
-    for (int digit = 0; digit < 8; digit++) begin
-      logic [2:0] bits;
-      logic       negative;
-      logic       two;
-      logic       one;
-      bits = source[2*digit +: 3];
-      negative = bits[2] && !(bits[1] && bits[0]);
-      two = bits == 3'b011 || bits == 3'b100;
-      one = bits[0] ^ bits[1];
-      booth_digits[3*digit +: 3] = {negative, two, one};
-    end
   endfunction
 
   // Booth radix-4 product of two 16-bit values in carry-save form, sum + carry = product modulo 2^33.
@@ -449,8 +475,8 @@ module estimate_output
     logic [63:0]        read_word;
     logic [1:0]         read2_slot;
     logic [31:0]        read2_estimate;
-    logic signed [15:0] block_cosine;
-    logic signed [15:0] block_sine;
+    logic [23:0]        block_cosine_digits;
+    logic [23:0]        block_sine_digits;
 
     assign read_word = buffer_read_data[1'(stream) ^ output_swap];
 
@@ -461,8 +487,8 @@ module estimate_output
 
     always_ff @(posedge rotate_clock) begin
       if (read1_antenna[0] == 1'(stream)) begin
-        block_cosine <= table_cosine;
-        block_sine <= table_sine;
+        block_cosine_digits <= table_cosine_digits;
+        block_sine_digits <= table_sine_digits;
       end
     end
 
@@ -489,8 +515,6 @@ module estimate_output
     // rotate stage 1: er C, ei S, er S and ei C in carry-save form
     logic [15:0]      estimate_real;
     logic [15:0]      estimate_imaginary;
-    logic [23:0]      cosine_digits;
-    logic [23:0]      sine_digits;
     logic [3:0][65:0] product_vectors;
     logic [1:0]       rotate1_slot;
     logic [3:0][32:0] rotate1_partial;
@@ -498,12 +522,10 @@ module estimate_output
 
     assign estimate_real = rotate_estimate[31:16];
     assign estimate_imaginary = rotate_estimate[15:0];
-    assign cosine_digits = booth_digits(block_cosine);
-    assign sine_digits = booth_digits(block_sine);
-    assign product_vectors[0] = booth_product(cosine_digits, estimate_real);
-    assign product_vectors[1] = booth_product(sine_digits, estimate_imaginary);
-    assign product_vectors[2] = booth_product(sine_digits, estimate_real);
-    assign product_vectors[3] = booth_product(cosine_digits, estimate_imaginary);
+    assign product_vectors[0] = booth_product(block_cosine_digits, estimate_real);
+    assign product_vectors[1] = booth_product(block_sine_digits, estimate_imaginary);
+    assign product_vectors[2] = booth_product(block_sine_digits, estimate_real);
+    assign product_vectors[3] = booth_product(block_cosine_digits, estimate_imaginary);
 
     always_ff @(posedge rotate_clock) begin
       rotate1_slot <= rotate_slot;

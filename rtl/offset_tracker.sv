@@ -49,6 +49,7 @@ module offset_tracker
 
   track_state_t state;
   work_state_t  work_state;
+  work_state_t  work_state_next;
   logic [1:0]   index;
   logic         point;
   logic         selected_point;
@@ -123,8 +124,33 @@ module offset_tracker
   logic [15:0] angle;
 
   assign vector_start = (state == TRACK_TIME_VECTOR || state == TRACK_FREQUENCY_VECTOR) && work_state == WORK_LOAD;
-  assign vector_real = state == TRACK_TIME_VECTOR ? time_real[point] : frequency_real[point];
-  assign vector_imaginary = state == TRACK_TIME_VECTOR ? time_imaginary[point] : frequency_imaginary[point];
+
+  // Register the correlation one cycle ahead of the start, to keep the state decode off the CORDIC's
+  // fold. A time vectoring follows the phase advance or point 0's timing step, which hands over to point 1,
+  // and a frequency vectoring follows its point's frequency step.
+  logic vector_operand_load;
+  logic vector_operand_point;
+  logic vector_operand_clock;
+
+  assign vector_operand_load = state == TRACK_ADVANCE || state == TRACK_TIMING_STEP || state == TRACK_FREQUENCY_STEP;
+  assign vector_operand_point = point || state == TRACK_TIMING_STEP;
+
+  clock_gate u_vector_operand_gate (
+    .clock       (clock),
+    .enable      (vector_operand_load),
+    .test_enable (scan_enable),
+    .gated_clock (vector_operand_clock)
+  );
+
+  always_ff @(posedge vector_operand_clock) begin
+    if (state == TRACK_FREQUENCY_STEP) begin
+      vector_real <= frequency_real[point];
+      vector_imaginary <= frequency_imaginary[point];
+    end else begin
+      vector_real <= time_real[vector_operand_point];
+      vector_imaginary <= time_imaginary[vector_operand_point];
+    end
+  end
 
   vectoring_cordic u_cordic (
     .clock        (clock),
@@ -141,27 +167,31 @@ module offset_tracker
   // Shared Horner unit: work = 2 work + bit * operand, most significant bit first, then one finishing
   // add (store) or compare. The first bit of a signed multiplier has negative weight. Both operands
   // are registered when an operation loads, since they hold still until its finishing add.
-  logic [43:0] work;
-  logic [23:0] multiplier;
+  // Both addends and the carry of the next add are registered one cycle ahead, so that the adder starts
+  // at registers; the work register holds the next first addend, shifted unless the next add finishes.
+  logic [43:0] first_addend;
+  logic [43:0] second_addend;
+  logic        addend_carry;
+  logic [22:0] multiplier;
   logic [4:0]  step_count;
-  logic        first_step;
   logic [23:0] multiplier_start;
   logic [4:0]  step_total;
   logic [43:0] step_start;
   logic [43:0] finish_start;
   logic [43:0] step_operand;
   logic [43:0] finish_operand;
-  logic        negative;
-  logic [43:0] first_addend;
-  logic [43:0] second_addend;
   logic [43:0] work_sum;
   logic        finishing;
+  logic        loading;
+  logic        finish_next;
+  logic        bit_next;
+  logic        negative_next;
+  logic [43:0] second_addend_next;
   logic        passes;
   logic [7:0]  threshold;
   logic [7:0]  ds_threshold;
   logic [7:0]  time_threshold;
   logic [3:0]  phase_symbol;
-  logic        multiplier_bit;
 
   // operands of the current operation
   assign selected_point = state == TRACK_PHASE ? index[1] : (state == TRACK_ADVANCE ? index[0] : point);
@@ -171,14 +201,12 @@ module offset_tracker
                         : (index[0] ? snapshot.doppler_threshold[0] : snapshot.update_threshold);
   assign threshold = state == TRACK_FREQUENCY_TEST ? ds_threshold : time_threshold;
   assign phase_symbol = index[0] ? second_symbol : first_symbol;
-  assign multiplier_bit = multiplier[23];
 
   always_comb begin
     multiplier_start = '0;
     step_total = 5'd4;
     step_start = 44'(frequency_step[selected_point]);
     finish_start = 44'(frequency_phase[selected_point]);
-    negative = 1'b0;
     case (state)
       TRACK_PHASE: begin
         multiplier_start = {phase_symbol, 20'd0};
@@ -197,7 +225,6 @@ module offset_tracker
         step_total = 5'd24;
         step_start = 44'(reciprocal);
         finish_start = 44'(frequency_step[selected_point]);
-        negative = first_step;
       end
       TRACK_TIMING_STEP: begin
         multiplier_start = 24'h800000;
@@ -210,38 +237,45 @@ module offset_tracker
     endcase
   end
 
-  // one add a cycle
+  // operation of the next cycle
+  // A negated step is only the first step of a frequency step, which follows its load.
   assign finishing = work_state == WORK_FINISH;
-  assign first_addend = finishing ? work : {work[42:0], 1'b0};
+  assign loading = work_state == WORK_LOAD;
+  assign finish_next = work_state_next == WORK_FINISH;
+  assign bit_next = loading ? multiplier_start[23] : multiplier[22];
+  assign negative_next = loading && state == TRACK_FREQUENCY_STEP;
 
   always_comb begin
-    if (finishing) begin
-      second_addend = finish_operand;
-    end else if (!multiplier_bit) begin
-      second_addend = '0;
-    end else if (negative) begin
-      second_addend = ~step_operand;
+    if (finish_next) begin
+      second_addend_next = finish_operand;
+    end else if (!bit_next) begin
+      second_addend_next = '0;
+    end else if (negative_next) begin
+      second_addend_next = ~step_start;
+    end else if (loading) begin
+      second_addend_next = step_start;
     end else begin
-      second_addend = step_operand;
+      second_addend_next = step_operand;
     end
   end
 
-  assign work_sum = first_addend + second_addend + {43'd0, !finishing && multiplier_bit && negative};
+  // one add a cycle
+  assign work_sum = first_addend + second_addend + {43'd0, addend_carry};
   assign passes = work_sum[43];
 
   // The step registers also move in the finishing cycle; the next operation reloads them.
   always_ff @(posedge clock) begin
-    if (work_state == WORK_LOAD) begin
-      work <= '0;
-      multiplier <= multiplier_start;
+    if (loading) begin
+      first_addend <= '0;
+      multiplier <= multiplier_start[22:0];
       step_count <= step_total - 5'd1;
-      first_step <= 1'b1;
     end else begin
-      work <= work_sum;
-      multiplier <= {multiplier[22:0], 1'b0};
+      first_addend <= finish_next ? work_sum : {work_sum[42:0], 1'b0};
+      multiplier <= {multiplier[21:0], 1'b0};
       step_count <= step_count - 5'd1;
-      first_step <= 1'b0;
     end
+    second_addend <= second_addend_next;
+    addend_carry <= !finish_next && bit_next && negative_next;
   end
 
   logic operand_clock;
@@ -280,6 +314,35 @@ module offset_tracker
 
   // Sequence. At the slot end the phase advance of both points comes first; it takes longer than the
   // four cycles that the correlators need after the last item, so the vectoring reads settled sums.
+  always_comb begin
+    work_state_next = work_state;
+    case (state)
+      TRACK_IDLE: begin
+        work_state_next = WORK_LOAD;
+      end
+      TRACK_TIME_VECTOR, TRACK_FREQUENCY_VECTOR: begin
+        if (work_state == WORK_LOAD) begin
+          work_state_next = WORK_STEP;
+        end else if (!vector_busy) begin
+          work_state_next = WORK_LOAD;
+        end
+      end
+      TRACK_STATUS: begin
+      end
+      default: begin
+        if (work_state == WORK_LOAD) begin
+          work_state_next = WORK_STEP;
+        end else if (work_state == WORK_STEP) begin
+          if (step_count == 5'd0) begin
+            work_state_next = WORK_FINISH;
+          end
+        end else begin
+          work_state_next = WORK_LOAD;
+        end
+      end
+    endcase
+  end
+
   always_ff @(posedge clock) begin
     if (reset) begin
       state <= TRACK_IDLE;
@@ -287,9 +350,9 @@ module offset_tracker
       index <= '0;
       point <= 1'b0;
     end else begin
+      work_state <= work_state_next;
       case (state)
         TRACK_IDLE: begin
-          work_state <= WORK_LOAD;
           index <= '0;
           point <= 1'b0;
           if (slot_start) begin
@@ -299,10 +362,7 @@ module offset_tracker
           end
         end
         TRACK_TIME_VECTOR, TRACK_FREQUENCY_VECTOR: begin
-          if (work_state == WORK_LOAD) begin
-            work_state <= WORK_STEP;
-          end else if (!vector_busy) begin
-            work_state <= WORK_LOAD;
+          if (work_state != WORK_LOAD && !vector_busy) begin
             index <= '0;
             if (state == TRACK_TIME_VECTOR) begin
               state <= TRACK_TIME_TEST;
@@ -315,14 +375,7 @@ module offset_tracker
           state <= TRACK_IDLE;
         end
         default: begin
-          if (work_state == WORK_LOAD) begin
-            work_state <= WORK_STEP;
-          end else if (work_state == WORK_STEP) begin
-            if (step_count == 5'd0) begin
-              work_state <= WORK_FINISH;
-            end
-          end else begin
-            work_state <= WORK_LOAD;
+          if (finishing) begin
             index <= index + 2'd1;
             case (state)
               TRACK_PHASE: begin

@@ -97,23 +97,32 @@ module offset_unit (
   logic [1:0]         ramp_low_carry;
   logic signed [17:0] ramp_real;
   logic signed [17:0] ramp_imaginary;
-  logic [39:0]        offset_value;
-  logic [19:0]        pilot_low;
-  logic [19:0]        pilot_step_low;
-  logic [19:0]        pilot_base_low;
-  logic               pilot_base_carry;
-  logic [1:0]         stepped_low_carry;
-  logic [1:0]         reloaded_low_carry;
+  logic [19:0]        offset_high;
+  logic [1:0][1:0]    stepped_low_carry;
+  logic [1:0][1:0]    reloaded_low_carry;
+  logic [1:0]         point_low_carry;
 
-  assign offset_value = derotate_point ? (derotate_symbol ? symbol_phase[1][1] : symbol_phase[1][0])
-                                       : (derotate_symbol ? symbol_phase[0][1] : symbol_phase[0][0]);
-  assign pilot_low = derotate_point ? ramp_low[1] : ramp_low[0];
-  assign pilot_step_low = derotate_point ? timing_step[1][19:0] : timing_step[0][19:0];
-  assign pilot_base_low = derotate_point ? base_low[1] : base_low[0];
-  assign pilot_base_carry = derotate_point ? base_carry[1] : base_carry[0];
-  assign stepped_low_carry = 2'(({2'd0, pilot_low} + {2'd0, pilot_step_low} + {2'd0, offset_value[19:0]}) >> 20);
-  assign reloaded_low_carry = 2'(({2'd0, pilot_base_low} + {2'd0, offset_value[19:0]}
-                                  + {1'b0, pilot_base_carry, 20'd0}) >> 20);
+  assign offset_high = derotate_point ? (derotate_symbol ? symbol_phase[1][1][39:20] : symbol_phase[1][0][39:20])
+                                      : (derotate_symbol ? symbol_phase[0][1][39:20] : symbol_phase[0][0][39:20]);
+
+  // Each point and symbol has carry counts of its own, and the pilot picks one after the adders, so that
+  // the point and symbol selects stay off the adders' inputs.
+  for (genvar point = 0; point < 2; point++) begin : gen_low_carry
+    logic [1:0][1:0] stepped_counts;
+    logic [1:0][1:0] reloaded_counts;
+
+    for (genvar symbol = 0; symbol < 2; symbol++) begin : gen_symbol
+      assign stepped_counts[symbol] = 2'(({2'd0, ramp_low[point]} + {2'd0, timing_step[point][19:0]}
+                                         + {2'd0, symbol_phase[point][symbol][19:0]}) >> 20);
+      assign reloaded_counts[symbol] = 2'(({2'd0, base_low[point]} + {2'd0, symbol_phase[point][symbol][19:0]}
+                                          + {1'b0, base_carry[point], 20'd0}) >> 20);
+    end
+
+    assign stepped_low_carry[point] = derotate_symbol ? stepped_counts[1] : stepped_counts[0];
+    assign reloaded_low_carry[point] = derotate_symbol ? reloaded_counts[1] : reloaded_counts[0];
+  end
+
+  assign point_low_carry = reload ? reloaded_low_carry[derotate_point] : stepped_low_carry[derotate_point];
 
   always_ff @(posedge advance_clock) begin
     if (reset) begin
@@ -125,55 +134,104 @@ module offset_unit (
 
   always_ff @(posedge advance_clock) begin
     ramp_point <= derotate_point;
-    ramp_offset_high <= offset_value[39:20];
-    ramp_low_carry <= reload ? reloaded_low_carry : stepped_low_carry;
+    ramp_offset_high <= offset_high;
+    ramp_low_carry <= point_low_carry;
     ramp_real <= derotate_real;
     ramp_imaginary <= derotate_imaginary;
   end
 
-  // stage 2: phase = k T + Phi + l F, top ten bits
+  // stage 2: carry of the phase's low ten bits
+  // The phase's top ten bits take two stages, so that neither holds the point select and a 20-bit add.
+  logic               split_valid;
+  logic [9:0]         split_ramp_high;
+  logic [9:0]         split_offset_high;
+  logic [1:0]         split_carry;
+  logic signed [17:0] split_real;
+  logic signed [17:0] split_imaginary;
+  logic [19:0]        ramp_high_value;
+  logic [1:0]         low_carry;
+
+  assign ramp_high_value = ramp_point ? ramp_high[1] : ramp_high[0];
+  assign low_carry = 2'(({2'd0, ramp_high_value[9:0]} + {2'd0, ramp_offset_high[9:0]} + 12'(ramp_low_carry)) >> 10);
+
+  always_ff @(posedge advance_clock) begin
+    if (reset) begin
+      split_valid <= 1'b0;
+    end else begin
+      split_valid <= ramp_valid;
+    end
+  end
+
+  always_ff @(posedge advance_clock) begin
+    split_ramp_high <= ramp_high_value[19:10];
+    split_offset_high <= ramp_offset_high[19:10];
+    split_carry <= low_carry;
+    split_real <= ramp_real;
+    split_imaginary <= ramp_imaginary;
+  end
+
+  // stage 3: phase = k T + Phi + l F, top ten bits
   logic               angle_valid;
   logic [9:0]         angle;
   logic [7:0]         angle_mirror;
   logic signed [17:0] angle_real;
   logic signed [17:0] angle_imaginary;
-  logic [19:0]        ramp_high_value;
   logic [9:0]         phase_top;
 
-  assign ramp_high_value = ramp_point ? ramp_high[1] : ramp_high[0];
-  assign phase_top = 10'((ramp_high_value + ramp_offset_high + 20'(ramp_low_carry)) >> 10);
+  assign phase_top = split_ramp_high + split_offset_high + 10'(split_carry);
 
   always_ff @(posedge advance_clock) begin
     if (reset) begin
       angle_valid <= 1'b0;
     end else begin
-      angle_valid <= ramp_valid;
+      angle_valid <= split_valid;
     end
   end
 
   always_ff @(posedge advance_clock) begin
     angle <= phase_top;
     angle_mirror <= ~phase_top[7:0];
-    angle_real <= ramp_real;
-    angle_imaginary <= ramp_imaginary;
+    angle_real <= split_real;
+    angle_imaginary <= split_imaginary;
   end
 
-  // stage 3: cosine and sine magnitudes
+  // stage 4: Booth digits of cosine and sine
   // Two tables in quadrant 0 give W[i] and, from the mirrored index 255 - i, W[255 - i], each from a
-  // register of its own to halve the index fan-out. The quadrant swaps them here, and its signs enter the
-  // Booth digits of stage 4, so no negation follows the tables.
+  // register of its own to halve the index fan-out. The quadrant swaps them, and its signs negate the
+  // Booth digits, so no negation follows the tables. The digits are registered here, so that stage 5
+  // starts at the row selects.
   logic [15:0]        table_falling;
   logic [15:0]        table_rising;
   logic [15:0]        unused_rising_cosine;
   logic [15:0]        unused_falling_cosine;
   logic [1:0]         quadrant;
-  logic               rotation_valid;
   logic [15:0]        cosine;
   logic [15:0]        sine;
   logic               cosine_negative;
   logic               sine_negative;
+  logic               rotation_valid;
+  logic [23:0]        cosine_digits;
+  logic [23:0]        sine_digits;
+  logic [23:0]        negated_sine_digits;
   logic signed [17:0] rotation_real;
   logic signed [17:0] rotation_imaginary;
+
+  // Booth radix-4 digits of (negate ? -1 : 1) multiplier, three bits {negative, two, one} each
+  function automatic logic [23:0] booth_digits(input logic [15:0] multiplier, input logic negate);
+    logic [16:0] source;
+    logic [2:0]  bits;
+    logic        one;
+    logic        two;
+    logic        negative;
+    source = {multiplier, 1'b0};
+    for (int digit = 0; digit < 8; digit++) begin
+      bits = source[2 * digit +: 3];
+      one = bits[0] ^ bits[1];
+      two = bits == 3'b011 || bits == 3'b100;
+      negative = (bits[2] && !(bits[1] && bits[0])) ^ negate;
+      booth_digits[3 * digit +: 3] = {negative, two, one};
+    end
+  endfunction
 
   assign quadrant = angle[9:8];
 
@@ -189,6 +247,11 @@ module offset_unit (
     .sine   (table_falling)
   );
 
+  assign cosine = quadrant[0] ? table_rising : table_falling;
+  assign sine = quadrant[0] ? table_falling : table_rising;
+  assign cosine_negative = quadrant[1] ^ quadrant[0];
+  assign sine_negative = quadrant[1];
+
   always_ff @(posedge advance_clock) begin
     if (reset) begin
       rotation_valid <= 1'b0;
@@ -198,18 +261,17 @@ module offset_unit (
   end
 
   always_ff @(posedge advance_clock) begin
-    cosine <= quadrant[0] ? table_rising : table_falling;
-    sine <= quadrant[0] ? table_falling : table_rising;
-    cosine_negative <= quadrant[1] ^ quadrant[0];
-    sine_negative <= quadrant[1];
+    cosine_digits <= booth_digits(cosine, cosine_negative);
+    sine_digits <= booth_digits(sine, sine_negative);
+    negated_sine_digits <= booth_digits(sine, !sine_negative);
     rotation_real <= angle_real;
     rotation_imaginary <= angle_imaginary;
   end
 
-  // stage 4: y = d exp(-j phase) + 2^15 in carry-save form, modulo 2^32
+  // stage 5: y = d exp(-j phase) + 2^15 in carry-save form, modulo 2^32
   // Radix-4 Booth rows of both products and one constant row are reduced by carry-save adders to a sum
   // and a carry word. Each row's sign extension is folded into the constant, and the one of a negated
-  // row enters the next row (the last one its own row). The quadrant's signs negate the Booth digits.
+  // row enters the next row (the last one its own row).
   localparam int ROWS = 18;
 
   // constant row: 2^15 minus 2^(18 + 2 digit) for every digit of both products
@@ -225,11 +287,9 @@ module offset_unit (
     return ((first & second) | (first & third) | (second & third)) << 1;
   endfunction
 
-  // Booth rows of (negate ? -1 : 1) multiplier multiplicand; row 8 holds the last digit's one
-  function automatic logic [8:0][31:0] booth_rows(input logic [15:0] multiplier,
-                                                  input logic signed [17:0] multiplicand, input logic negate);
-    logic [16:0]  source;
-    logic [2:0]   bits;
+  // Booth rows of the digits times the multiplicand; row 8 holds the last digit's one
+  function automatic logic [8:0][31:0] booth_rows(input logic [23:0] digits,
+                                                  input logic signed [17:0] multiplicand);
     logic         one;
     logic         two;
     logic         negative;
@@ -238,12 +298,8 @@ module offset_unit (
     logic [31:0]  placed;
     logic [287:0] rows;
     rows = '0;
-    source = {multiplier, 1'b0};
     for (int digit = 0; digit < 8; digit++) begin
-      bits = source[2 * digit +: 3];
-      one = bits[0] ^ bits[1];
-      two = bits == 3'b011 || bits == 3'b100;
-      negative = (bits[2] && !(bits[1] && bits[0])) ^ negate;
+      {negative, two, one} = digits[3 * digit +: 3];
       magnitude = one ? {multiplicand[17], multiplicand} : (two ? {multiplicand, 1'b0} : 19'd0);
       row = negative ? ~magnitude : magnitude;
       placed = 32'({!row[18], row[17:0]}) << (2 * digit);
@@ -279,10 +335,10 @@ module offset_unit (
   logic [1:0][31:0] real_words;
   logic [1:0][31:0] imaginary_words;
 
-  assign real_cosine_rows = booth_rows(cosine, rotation_real, cosine_negative);
-  assign imaginary_sine_rows = booth_rows(sine, rotation_imaginary, sine_negative);
-  assign imaginary_cosine_rows = booth_rows(cosine, rotation_imaginary, cosine_negative);
-  assign real_sine_rows = booth_rows(sine, rotation_real, !sine_negative);
+  assign real_cosine_rows = booth_rows(cosine_digits, rotation_real);
+  assign imaginary_sine_rows = booth_rows(sine_digits, rotation_imaginary);
+  assign imaginary_cosine_rows = booth_rows(cosine_digits, rotation_imaginary);
+  assign real_sine_rows = booth_rows(negated_sine_digits, rotation_real);
 
   // the last digit's one of the first product shares the constant row, whose bit 14 is clear
   assign real_words = reduce_rows({real_cosine_rows[7:0], imaginary_sine_rows[7:0],
@@ -305,7 +361,7 @@ module offset_unit (
     imaginary_carry <= imaginary_words[1];
   end
 
-  // stage 5: y >> 16
+  // stage 6: y >> 16
   // For every 16-bit pilot, scrambling sign and table entry the result lies within -32767 to 32767,
   // so the clamp to 16 bits never acts and is left out.
   logic [15:0] full_real;
