@@ -13,7 +13,7 @@ help:
 	@echo "make ci           checks that CI runs on every landing"
 	@echo "make bench        lock, design and bench checks of signoff on the RTL"
 	@echo "make mutants      the bench against drawn mutants"
-	@echo "make bench-lanes  the bench on the 2- and 6-lane builds"
+	@echo "make bench-lanes  the bench with RTL assertions on the 2-, 4- and 6-lane builds"
 	@echo "make model-test   the reference model's own tests"
 	@echo "make cases        regenerate tests/cases from the reference model"
 	@echo "make synth | floorplan | global_place | place | cts | grt | route | final | gds | views"

@@ -89,10 +89,12 @@ asynchronous to each other. Both estimators must get the same ``clk_ring``, beca
 it. In the shift mode both clocks run at 10 ns.
 
 You may assert and release ``rst_core_n`` and ``rst_ring_n`` (low) at any time, asynchronously to the clocks. Each
-passes a two-flop synchronizer, and every flip-flop behind it resets synchronously. A reset therefore reaches the
-logic two edges of its clock after the pin falls, and leaves it two edges after the pin rises. Keep the clock running
+passes a two-flop synchronizer, and every flip-flop behind it resets synchronously. A ring reset therefore reaches
+the logic two ``clk_ring`` edges after the pin falls, and leaves it two edges after the pin rises. A core reset passes
+one more register and takes three ``clk_core`` edges in both directions. Keep the clock running
 and hold the pin low for at least three cycles of its clock. The ports take no transfer in the first cycle after the
-release. ``test_mode`` bypasses both synchronizers, so that the reset pins act directly in the shift mode. Hold it low
+release. ``test_mode`` bypasses both synchronizers, so that the reset pins act without them in the shift mode (the core reset
+one ``clk_core`` edge after its pin). Hold it low
 in functional operation.
 
 Scan has 17 chains from ``scan_in[i]`` to ``scan_out[i]``, 0 to 15 on ``clk_core`` and chain 16 on ``clk_ring``,

@@ -595,6 +595,12 @@ Clocks and resets
 ``reset_synchronizer`` and then acts synchronously, because no ASAP7 scan flip-flop has an asynchronous reset.
 ``test_mode`` bypasses both synchronizers.
 
+The synchronized core reset passes one more register at the top, from which every unit takes it. A second register
+beside it holds the inverted request and gates ``pilot_ready``, ``slot_ready`` and ``est_valid``, so that these
+ports are low in exactly the cycles in which the units are in reset, and the gate sees no high-fanout net. A core
+reset therefore reaches the units three ``clk_core`` edges after the pin falls and leaves them three edges after it
+rises. In ``test_mode`` the units' reset is the pin's, one edge late.
+
 A core reset alone clears the datapath, the slot state, the settings queue, the tracker, and the window and estimate
 pointers. It holds ``pilot_ready``, ``slot_ready`` and ``est_valid`` low, and leaves the ring registers and the SRAM
 contents alone. The first slot after it loads the offsets and classes from the configuration registers.

@@ -713,7 +713,8 @@ module estimate_output
     skid_last <= emit_last;
   end
 
-  assign est_valid = output_valid & !reset;
+  // The top holds the port low in reset with a reset copy of its own.
+  assign est_valid = output_valid;
   assign est_last = output_valid & output_last;
   assign last_transfer = output_valid && est_ready && output_last;
 

@@ -46,15 +46,29 @@ module hanoi_chest
   assign scan_out = '0;
 
   // resets
+  logic core_reset_request;
   logic core_reset;
+  logic port_enable;
   logic ring_reset;
 
   reset_synchronizer u_core_reset (
     .clock         (clk_core),
     .reset_n_async (rst_core_n),
     .test_mode     (test_mode),
-    .reset         (core_reset)
+    .reset         (core_reset_request)
   );
+
+  // The units take the core reset from a register one cycle after the synchronizer, so that the reset tree
+  // starts at a register and the synchronizer drives only this register and the port gate below.
+  always_ff @(posedge clk_core) begin
+    core_reset <= core_reset_request;
+  end
+
+  // The core ports are gated by a low-fanout copy of core_reset, which keeps the reset tree off the port
+  // paths. The copy is active low, so that synthesis can't merge it with core_reset.
+  always_ff @(posedge clk_core) begin
+    port_enable <= !core_reset_request;
+  end
 
   reset_synchronizer u_ring_reset (
     .clock         (clk_ring),
@@ -97,6 +111,8 @@ module hanoi_chest
   );
 
   // intake
+  logic                  intake_slot_ready;
+  logic                  intake_pilot_ready;
   logic                  settings_free;
   logic                  settings_write;
   slot_settings_t        settings;
@@ -142,10 +158,10 @@ module hanoi_chest
     .reset                (core_reset),
     .scan_enable          (scan_en),
     .slot_valid           (slot_valid),
-    .slot_ready           (slot_ready),
+    .slot_ready           (intake_slot_ready),
     .slot_data            (slot_data),
     .pilot_valid          (pilot_valid),
-    .pilot_ready          (pilot_ready),
+    .pilot_ready          (intake_pilot_ready),
     .pilot_last           (pilot_last),
     .pilot_data           (pilot_data),
     .snapshot_request     (snapshot_request),
@@ -426,6 +442,8 @@ module hanoi_chest
   end
 
   // estimates
+  logic output_est_valid;
+
   estimate_output #(
     .LANES (LANES)
   ) u_estimate_output (
@@ -440,11 +458,16 @@ module hanoi_chest
     .output_settings       (output_settings),
     .output_slot_done      (output_slot_done),
     .subcarrier_read       (subcarrier_read),
-    .est_valid             (est_valid),
+    .est_valid             (output_est_valid),
     .est_ready             (est_ready),
     .est_last              (est_last),
     .est_data              (est_data)
   );
+
+  // gate the core ports in reset
+  assign slot_ready = intake_slot_ready && port_enable;
+  assign pilot_ready = intake_pilot_ready && port_enable;
+  assign est_valid = output_est_valid && port_enable;
 
   // demapper-to-equalizer bus
   pass_through u_pass_through (

@@ -105,6 +105,14 @@ module offset_unit (
   assign offset_high = derotate_point ? (derotate_symbol ? symbol_phase[1][1][39:20] : symbol_phase[1][0][39:20])
                                       : (derotate_symbol ? symbol_phase[0][1][39:20] : symbol_phase[0][0][39:20]);
 
+  // Slot-constant low sums and reload counts
+  // The tracker writes the step and the symbol offsets only between slots, before the settings entry that
+  // opens intake, so their low halves are added a cycle ahead and a stepped count takes one add.
+  // A base loaded by a pilot holds that pilot's stepped low sum, so its reload count is the pilot's stepped
+  // count. A base cleared at slot start gives zero for any offset.
+  logic [1:0][1:0][1:0] expected_stepped;
+  logic [1:0][1:0][1:0] expected_reloaded;
+
   // Each point and symbol has carry counts of its own, and the pilot picks one after the adders, so that
   // the point and symbol selects stay off the adders' inputs.
   for (genvar point = 0; point < 2; point++) begin : gen_low_carry
@@ -112,10 +120,23 @@ module offset_unit (
     logic [1:0][1:0] reloaded_counts;
 
     for (genvar symbol = 0; symbol < 2; symbol++) begin : gen_symbol
-      assign stepped_counts[symbol] = 2'(({2'd0, ramp_low[point]} + {2'd0, timing_step[point][19:0]}
-                                         + {2'd0, symbol_phase[point][symbol][19:0]}) >> 20);
-      assign reloaded_counts[symbol] = 2'(({2'd0, base_low[point]} + {2'd0, symbol_phase[point][symbol][19:0]}
-                                          + {1'b0, base_carry[point], 20'd0}) >> 20);
+      logic [20:0] offset_step_low;
+
+      always_ff @(posedge clock) begin
+        offset_step_low <= {1'b0, timing_step[point][19:0]} + {1'b0, symbol_phase[point][symbol][19:0]};
+      end
+
+      assign stepped_counts[symbol] = 2'(({2'd0, ramp_low[point]} + {1'b0, offset_step_low}) >> 20);
+
+      always_ff @(posedge base_clock) begin
+        reloaded_counts[symbol] <= slot_start ? 2'd0 : stepped_counts[symbol];
+      end
+
+      // three-operand sums for the check below
+      assign expected_stepped[point][symbol] = 2'(({2'd0, ramp_low[point]} + {2'd0, timing_step[point][19:0]}
+                                                   + {2'd0, symbol_phase[point][symbol][19:0]}) >> 20);
+      assign expected_reloaded[point][symbol] = 2'(({2'd0, base_low[point]} + {2'd0, symbol_phase[point][symbol][19:0]}
+                                                    + {1'b0, base_carry[point], 20'd0}) >> 20);
     end
 
     assign stepped_low_carry[point] = derotate_symbol ? stepped_counts[1] : stepped_counts[0];
@@ -123,6 +144,24 @@ module offset_unit (
   end
 
   assign point_low_carry = reload ? reloaded_low_carry[derotate_point] : stepped_low_carry[derotate_point];
+
+  // check the registered sums against the offsets of every pilot
+  logic [1:0][1:0] expected_point_stepped;
+  logic [1:0][1:0] expected_point_reloaded;
+  logic [1:0]      expected_low_carry;
+
+  assign expected_point_stepped = derotate_point ? expected_stepped[1] : expected_stepped[0];
+  assign expected_point_reloaded = derotate_point ? expected_reloaded[1] : expected_reloaded[0];
+  assign expected_low_carry = reload ? (derotate_symbol ? expected_point_reloaded[1] : expected_point_reloaded[0])
+                                     : (derotate_symbol ? expected_point_stepped[1] : expected_point_stepped[0]);
+
+  always @(posedge clock) begin
+    if (!reset && step) begin
+      assert (point_low_carry == expected_low_carry)
+        else $error("offset_unit: low carry count %0d where the offsets give %0d", point_low_carry,
+                    expected_low_carry);
+    end
+  end
 
   always_ff @(posedge advance_clock) begin
     if (reset) begin

@@ -103,11 +103,12 @@ module pilot_intake
   logic       length_flag;
 
   // Ready is a register for the port budget. While intake is idle, a queue entry can only be freed and the
-  // tracker can only finish, so conditions seen one cycle early still hold.
+  // tracker can only finish, so conditions seen one cycle early still hold. The top gates the port with a
+  // reset copy of its own, which is high exactly when reset is.
   logic slot_ready_register;
 
-  assign slot_ready = slot_ready_register && !reset;
-  assign slot_accept = slot_valid && slot_ready;
+  assign slot_ready = slot_ready_register;
+  assign slot_accept = slot_valid && slot_ready_register && !reset;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -223,8 +224,8 @@ module pilot_intake
   logic [31:0] arrival_data;
   logic        arrival_clock;
 
-  assign pilot_ready = ready_register && !reset;
-  assign pilot_transfer = pilot_valid && pilot_ready;
+  assign pilot_ready = ready_register;
+  assign pilot_transfer = pilot_valid && ready_register && !reset;
 
   clock_gate u_arrival_gate (
     .clock       (clock),

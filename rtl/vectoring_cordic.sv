@@ -31,6 +31,7 @@ module vectoring_cordic (
   logic signed [34:0] add_result;
   logic               rotate_down;
   logic [15:0]        arctangent;
+  logic               adding_x;
 
   assign x_start = 35'(signed'(real_in));
   assign y_start = 35'(signed'(imaginary_in));
@@ -59,10 +60,12 @@ module vectoring_cordic (
 
   // An iteration takes three cycles: y >> i, then x += (y >> i) while x >> i is shifted, then
   // y -= (x >> i). One shifter and one adder serve both, and no path holds both.
+  // adding_x is step == STEP_ADD_X kept in a register of its own, so that the adder's operand select
+  // starts at a flip-flop and not at a decoder.
   assign rotate_down = y >= 0;
   assign shift_source = step == STEP_SHIFT_Y ? y : x;
-  assign add_source = step == STEP_ADD_X ? x : y;
-  assign subtract = step == STEP_ADD_X ? !rotate_down : rotate_down;
+  assign add_source = adding_x ? x : y;
+  assign subtract = adding_x ? !rotate_down : rotate_down;
   assign add_result = subtract ? add_source - shifted : add_source + shifted;
 
   always_ff @(posedge clock) begin
@@ -75,7 +78,7 @@ module vectoring_cordic (
   logic x_clock;
   logic y_clock;
 
-  assign x_load = start || (busy && step == STEP_ADD_X);
+  assign x_load = start || (busy && adding_x);
   assign y_load = start || (busy && step == STEP_ADD_Y);
 
   clock_gate u_x_gate (
@@ -120,25 +123,37 @@ module vectoring_cordic (
     if (reset) begin
       busy <= 1'b0;
       step <= STEP_SHIFT_Y;
+      adding_x <= 1'b0;
       iteration <= '0;
     end else if (start) begin
       busy <= 1'b1;
       step <= STEP_SHIFT_Y;
+      adding_x <= 1'b0;
       iteration <= '0;
     end else if (busy) begin
       case (step)
         STEP_SHIFT_Y: begin
           step <= STEP_ADD_X;
+          adding_x <= 1'b1;
         end
         STEP_ADD_X: begin
           step <= STEP_ADD_Y;
+          adding_x <= 1'b0;
         end
         default: begin
           step <= STEP_SHIFT_Y;
+          adding_x <= 1'b0;
           iteration <= iteration + 4'd1;
           busy <= iteration != 4'd15;
         end
       endcase
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset) begin
+      assert (adding_x == (step == STEP_ADD_X))
+        else $error("vectoring_cordic: adding_x differs from the step");
     end
   end
 

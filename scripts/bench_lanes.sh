@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Bench runs on the 2- and 6-lane builds
+# Bench runs with assertions on the 2-, 4- and 6-lane builds
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
@@ -8,7 +8,7 @@ runs=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["
 files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 status=0
 
-for lanes in ${LANES_LIST:-2 6}; do
+for lanes in ${LANES_LIST:-2 4 6}; do
   folder=build/bench_lanes/lanes$lanes
   rm -rf "$folder"
   mkdir -p "$folder/rtl"
