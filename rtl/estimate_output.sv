@@ -283,15 +283,19 @@ module estimate_output
     rotate2_antenna <= rotate1_antenna;
   end
 
-  // One table serves both streams: the phase is constant over a block's four reads, so stream 0 takes the
-  // table for even antennas and stream 1 for odd ones, and stream 1 rotates one cycle behind stream 0.
-  // The table is read in quadrant 0 for W[i] and W[255 - i] ahead of the read stage 1 register; the
-  // quadrant then swaps them, and its signs negate the Booth digits of the rotation, so no negation
-  // follows the table.
-  logic [1:0][9:0] phase_index;
-  logic [9:0]      table_index;
-  logic [15:0]     table_rising;
-  logic [15:0]     table_falling;
+  // Each symbol phase of each stream has a table of its own, read in quadrant 0 for W[i] and W[255 - i], so
+  // that the stream, symbol and antenna selects come after the tables and start at registers. The phase is
+  // constant over a block's four reads, so stream 0 takes its value for even antennas and stream 1 for odd
+  // ones, and stream 1 rotates one cycle behind stream 0. The quadrant then swaps W[i] and W[255 - i], and
+  // its signs negate the Booth digits of the rotation, so no negation follows the tables.
+  logic [1:0][1:0]       phase_quadrant;
+  logic [1:0]            table_quadrant;
+  logic [1:0][1:0][15:0] phase_rising;
+  logic [1:0][1:0][15:0] phase_falling;
+  logic [1:0][15:0]      stream_rising;
+  logic [1:0][15:0]      stream_falling;
+  logic [15:0]           table_rising;
+  logic [15:0]           table_falling;
   logic [1:0]      read1_quadrant;
   logic [15:0]     read1_rising;
   logic [15:0]     read1_falling;
@@ -317,16 +321,12 @@ module estimate_output
     end
   endfunction
 
-  assign table_index = read_antenna[0] ? phase_index[1] : phase_index[0];
-
-  phase_to_iq u_phase_to_iq (
-    .phase  ({2'd0, table_index[7:0]}),
-    .cosine (table_falling),
-    .sine   (table_rising)
-  );
+  assign table_quadrant = read_antenna[0] ? phase_quadrant[1] : phase_quadrant[0];
+  assign table_rising = read_antenna[0] ? stream_rising[1] : stream_rising[0];
+  assign table_falling = read_antenna[0] ? stream_falling[1] : stream_falling[0];
 
   always_ff @(posedge rotate_clock) begin
-    read1_quadrant <= table_index[9:8];
+    read1_quadrant <= table_quadrant;
     read1_rising <= table_rising;
     read1_falling <= table_falling;
   end
@@ -427,7 +427,17 @@ module estimate_output
     assign point = output_settings.group_point[stream];
     assign timing_step = point_timing_step[point];
     assign point_phases = point_symbol_phase[point];
-    assign phase_index[stream] = stream_symbol[stream] ? phase[1][39:30] : phase[0][39:30];
+    assign phase_quadrant[stream] = stream_symbol[stream] ? phase[1][39:38] : phase[0][39:38];
+    assign stream_rising[stream] = stream_symbol[stream] ? phase_rising[stream][1] : phase_rising[stream][0];
+    assign stream_falling[stream] = stream_symbol[stream] ? phase_falling[stream][1] : phase_falling[stream][0];
+
+    for (genvar symbol = 0; symbol < 2; symbol++) begin : gen_table
+      phase_to_iq u_phase_to_iq (
+        .phase  ({2'd0, phase[symbol][37:30]}),
+        .cosine (phase_falling[stream][symbol]),
+        .sine   (phase_rising[stream][symbol])
+      );
+    end
     assign stream_address[stream] = {stream_subcarrier[stream][4:0], stream_index[stream], read_antenna};
     assign stream_emit = emit && emit_stream == 1'(stream);
     assign stream_space[stream] = !stream_active[stream] || slots_used != 2'd3;
