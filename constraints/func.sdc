@@ -79,13 +79,17 @@ set_input_delay {*}$ring_clock -min 0 $ring_inputs
 set_output_delay {*}$ring_clock -max 2000 $ring_outputs
 set_output_delay {*}$ring_clock -min 0 $ring_outputs
 
-# Scan inputs, idle in functional mode, clocked only to be timed
+# Scan inputs, idle in this mode
+# scan_en is 0, so every scan flip-flop takes D and no scan input reaches a timing check. They carry a budget like
+# the other core inputs only so that no input is left unconstrained; the chains are timed in the shift mode.
 set core_scan_in {}
 for {set chain 0} {$chain < 16} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
 }
-set_input_delay {*}$core_clock 0 [get_ports $core_scan_in]
-set_input_delay {*}$ring_clock 0 [get_ports {scan_in[16]}]
+set_input_delay {*}$core_clock -max 400 [get_ports $core_scan_in]
+set_input_delay {*}$core_clock -min 0 [get_ports $core_scan_in]
+set_input_delay {*}$ring_clock -max 400 [get_ports {scan_in[16]}]
+set_input_delay {*}$ring_clock -min 0 [get_ports {scan_in[16]}]
 
 # Crossings between clk_core and clk_ring
 # Handshake data is held stable while its request passes a two-flop synchronizer, so one core period bounds its skew.
