@@ -55,14 +55,16 @@ run are placement and routing runs that the run records will hold.
      - high
      - No macro stands against the west or east edge. All 513 bus pins lie in the north band on both edges. The
        estimate buffers stand back to back with window 3, with ``estimate_output`` between them and the east edge.
-     - Pin sides and heights in the floorplan check, and the congestion map of the global routing run (not yet run)
+     - Pin sides and heights in the floorplan check (every placement run), and global routing of run r04: no
+       overflow on any layer, M2 at 43% and M4 at 38% of their resources
    * - R6
      - The south row did not fit. A lane pair with two window controls (about 2,540 um2) needs 36 to 43 um between
        84 um macros, and with a 62 um west section the row came to 254 to 269 um.
      - medium
      - The west column is 35 um and each lane zone 40 um, and two pairs of macros stand back to back. The row sums to
        250 um.
-     - Density map of the first placement run (not yet run)
+     - Every placement run from r03 to r07 placed the row at 54 to 55% utilization in the designed core, with no
+       illegal cell; the density map itself is not yet judged
    * - R7
      - At FF an SRAM input needs 63 ps of hold with the 10% derate and the uncertainty, against about 36 ps of
        clock-to-output. A macro clock made early at SS keeps only half its skew at FF, and about 838 pins missed hold
@@ -70,14 +72,16 @@ run are placement and routing runs that the run records will hold.
      - medium
      - Two hold buffers an SRAM input are budgeted (about 1,700 cells), with room at each pin edge. Any macro clock
        skew is set at SS and checked at FF.
-     - Hold report at FF after the clock tree and after routing (not yet run)
+     - Hold report at FF after the clock tree (run r04, open: hold repair stopped at -131.2 ps on scan inputs) and
+       after routing (not yet run)
    * - R8
      - A time-filter stage that first added F0 and F1 (36 bits) and then formed a 53-bit product needed about 826 ps
        against 813.8 ps.
      - medium
      - The accumulators form the symbol sum and difference themselves (``c v0 + c v1`` and ``c v0 - c v1`` in one
        carry-save row), so they deliver G and D and the time filter is two plain products.
-     - Worst slack per pipeline stage in the placement run (not yet run), the lane latency assertion in
+     - Worst slack per pipeline stage in every placement run (r07: every lane stage meets, worst +28.6 ps at
+       stage 5), the lane latency assertion in
        ``filter_lane``, and every bit-exact run
    * - R9
      - Both groups' coefficient words must change on one edge, but the single-port bank returns one word a cycle.

@@ -1,5 +1,9 @@
 # Hanoi-ChEst settings after placement
 
+# The stock metrics reports take minutes a stage at this size, so every stage skips them; timing_report.tcl reports
+# each stage of this flow instead.
+export SKIP_REPORT_METRICS = 1
+
 # Clock tree
 # The SRAM clock pins leave the tree while it is built and join it afterwards.
 export PRE_CTS_TCL = $(HANOI_ROOT)/flow/cts_prepare.tcl

@@ -1,8 +1,9 @@
 Runs
 ====
 
-Each run of the flow that decided something is listed here, with a record of its own. Slack is at the slow corner
-(SS, 0.63 V, 100 C) with placement parasitics, before the clock tree, so clocks are ideal. Cells are the synthesized
+Each run of the flow that decided something is listed here, with a record of its own. Setup slack is at the slow
+corner (SS, 0.63 V, 100 C) and hold slack at the fast corner, with placement parasitics; before the tree the clocks
+are ideal, after it they are propagated, with clock wires estimated on M5. Cells are the synthesized
 count (buffers and ties included) and the placed instance count (taps and repair buffers included).
 
 .. list-table::
@@ -53,5 +54,50 @@ count (buffers and ties included) and the placed instance count (taps and repair
      - not routed
      - 309.7 x 155.0
 
-Hold figures are those of the SRAM inputs, which the clock tree stage repairs. Runs r01 and r02 were made with the flow
+   * - r04
+     - ``426f4c7``
+     - global routing (detailed routing under way)
+     - 119,811
+     - 136,149 after the tree
+     - -43.6 after the tree (-80.9 placed)
+     - -1.76 (-2.55 placed)
+     - -131.2 after the tree
+     - 0 at global routing
+     - not routed
+     - 309.7 x 155.0
+   * - r05
+     - ``7421133``
+     - detailed placement
+     - 117,980
+     - 125,643
+     - -74.5
+     - -1.34
+     - -11.6
+     - not routed
+     - not routed
+     - 309.2 x 154.7
+   * - r06
+     - ``2db60c0``
+     - detailed placement
+     - 118,729
+     - 118,236 logic cells
+     - -43.5
+     - -0.66
+     - -11.9
+     - not routed
+     - not routed
+     - 310.0 x 155.0
+   * - r07
+     - ``eafd60a``
+     - detailed placement
+     - 123,018
+     - 122,965 logic cells
+     - -23.3
+     - -0.36
+     - -11.8
+     - not routed
+     - not routed
+     - 312.4 x 156.3
+
+Hold figures before the tree are those of the SRAM inputs, which the clock tree stage repairs. Runs r01 and r02 were made with the flow
 scripts of commit ``da30cc8`` in their working state of the time; r03 with that commit's scripts.
