@@ -1,5 +1,5 @@
-r04: scan chains and the first clock tree
-=========================================
+r04: scan chains, the first clock tree and the first routing
+============================================================
 
 Run r04 placed the RTL of commit ``426f4c7`` (pilot handshake registered, window word raw, symbol sum and difference
 in the lane accumulators) and took it on through scan stitching and the clock tree. It synthesized 119,811 cells
@@ -80,3 +80,48 @@ The insertion delay fell by 127 ps, but the spread of the register arrivals grew
 balance moves keep the spread of their own subtrees, and a gate that joins a register tree net slows that net for
 the registers already on it. The hold misses on the scan inputs come from neighbours in a chain whose groups lie
 far apart in arrival. The tree was not improved further in this run; it went on to global routing as it was.
+
+A per-gate report of the tree after repair showed where the spread comes from. Most gated groups lie between 340 and
+470 ps, but the estimate output's 27 gates sit at 554 to 611 ps: they stand at the east edge, and every tree net
+within the balance's 80 um reach is a late one. A trial on the stock tree that let a gate reach nets 250 um away
+(with a linear wire estimate of 0.2 ps a micron) and kept the gates off the register tree's nets converged in two
+passes but ended worse, at -188.2 ps setup and -237.5 ps hold before repair. A long wire's delay grows with the
+square of its length, so the estimate chose nets that were far too late. The trial's change was not kept; the tree
+needs a structure of its own, such as a trunk to each die region with the gates hung at matching depths.
+
+Global routing
+--------------
+
+Global routing (stock layer adjustment of 0.25 on M2 to M7, incremental repair skipped for this first pass) needed
+extra iterations to remove overflow and then reported none:
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1052168        454152           43.16%             0 /  0 /  0
+    M3             1458277        456644           31.31%             0 /  0 /  0
+    M4             1117113        420839           37.67%             0 /  0 /  0
+    M5             1185992        126090           10.63%             0 /  0 /  0
+    M6              917638        301959           32.91%             0 /  0 /  0
+    M7              890410         13753            1.54%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1267995 um
+
+Detailed routing
+----------------
+
+Detailed routing ran on six threads. Its first pass took 78 minutes and left 39,486 violations, most of them on M2:
+
+::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    EOL                  0      0   2397      0    352      0    199      0     13      0      6      0      0
+    Metal Spacing      105      0   1002      0    686      0    342      0     77      0   1057      0      0
+    Short                0      2   4051    102   1224     15    321     30     96      2     60      5     15
+    eolKeepOut           0      0  12354      0   1135      0    903      0     88      0     87      0      9
+    [INFO DRT-0267] cpu time = 07:31:16, elapsed time = 01:17:58, memory = 39926.52 (MB), peak = 40851.49 (MB)
+
+The second pass reached 10% in six minutes at 41.4 GB of the machine's 47 GB. At that rate the router would not have
+converged within the session, and its memory left no room for other work, so the run was stopped there. M2 carries
+43% of its global routing resources but most of the detailed violations: the global router's M2 adjustment of 0.25
+does not leave the detailed router enough room among the pins. The next routing run raises the M2 and M3
+adjustments and starts from a tree with smaller skew.

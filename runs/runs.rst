@@ -56,14 +56,14 @@ count (buffers and ties included) and the placed instance count (taps and repair
 
    * - r04
      - ``426f4c7``
-     - global routing (detailed routing under way)
+     - detailed routing, stopped in its second pass
      - 119,811
      - 136,149 after the tree
      - -43.6 after the tree (-80.9 placed)
      - -1.76 (-2.55 placed)
      - -131.2 after the tree
      - 0 at global routing
-     - not routed
+     - 39,486 after the first pass
      - 309.7 x 155.0
    * - r05
      - ``7421133``

@@ -14,9 +14,10 @@ Detailed placement of run r07: SRAM macros dark grey, filter lanes blue, pilot w
 orange, sequencer and coefficient path purple, estimate output red, ring node teal, pass-through stages in their two
 grey columns, cells of other units light grey.
 
-The design is **not signed off**. The RTL of commit `eafd60a` (run r07) is placed within 5% of the period at SS; the first pass
-through the clock tree and global routing was made on run r04 (RTL `426f4c7`), whose detailed routing was still
-running at this landing. No GDS, hand-off view or whole sign-off run exists yet. Every figure below names the run or
+The design is **not signed off**. The RTL of commit `eafd60a` (run r07) is placed within 5% of the period at SS. The first pass
+through the clock tree and routing was made on run r04 (RTL `426f4c7`): global routing without overflow, then
+detailed routing, which was stopped in its second pass with 39,486 violations left by the first. No GDS, hand-off
+view or whole sign-off run exists yet. Every figure below names the run or
 check that produced it; bench, coverage and mutant figures come from the RTL of `eafd60a`.
 
 ## Targets and results
@@ -27,6 +28,7 @@ check that produced it; bench, coverage and mutant figures come from the RTL of 
 | Placed slack within 5% of the period | WNS no worse than -41 ps after placement | met: -23.3 ps (-21.3 ps at global placement) | r07 |
 | Slack after the clock tree | no negative slack at sign-off | setup -43.6 ps, hold -131.2 ps (scan inputs), not signed off | r04 |
 | Global routing | no overflow | 0 overflow, 1.27 m of wire, 26.8% of the resources | r04 |
+| Detailed routing | no violation | 39,486 after the first pass, mostly M2 end-of-line and spacing; stopped | r04 |
 | Lane latency | at most 13 cycles, equal for every lane | 12 cycles, asserted in the RTL (`make bench-lanes` runs the assertions) | bench |
 | Pass-through latency | exactly 2 cycles | 2 cycles on every cycle of the pass_through run, and on the placed netlist | bench, `make netlist-latency` |
 | Throughput, 273-PRB slot | at most 110,000 cycles at four lanes | 105,238 cycles (bench_slot_cycles) | bench |
@@ -69,8 +71,10 @@ Open:
   behind the ungated registers. `flow/clock_balance.tcl` moves the gates to other tree nets, which brought setup to
   -43.6 ps after repair, but the register arrivals still spread over 279 ps and hold stopped at -131.2 ps on scan
   inputs (run r04). The tree needs a structure of its own before sign-off.
-- Detailed routing, GDS, the hand-off views and the whole `signoff run` of both modes (run r04 was in detailed
-  routing at this landing); the routed-netlist latency and scan shift simulations; R5 and R7 of the design review.
+- Detailed routing: run r04's first pass left 39,486 violations, most on M2, after 78 minutes at a 41 GB peak, and
+  the run was stopped in its second pass. The global router's M2 and M3 adjustments must leave the detailed router
+  more room. Then the GDS, the hand-off views and the whole `signoff run` of both modes, the routed-netlist latency
+  and scan shift simulations, and R7 of the design review after routing.
 - RTL freeze: not declared, since the runs above may still ask for RTL changes.
 - The design has about 119,000 cells against the plan's 50,000. Each filter lane alone is about 13,500 cells. Two
   lanes would come nearest 50,000 cells but miss the throughput goal, so the lane count stays at four.
