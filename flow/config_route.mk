@@ -13,6 +13,9 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HANOI_ROOT)/flow/post_cts.tcl
 
+# Global routing keeps more of M2 and M3 free for the detailed router.
+export PRE_GLOBAL_ROUTE_TCL = $(HANOI_ROOT)/flow/global_route.tcl
+
 # Clock nets route on M4 to M7, whose resistance the tree's wire estimate (M5) stands for
 export MIN_CLK_ROUTING_LAYER = M4
 

@@ -51,6 +51,9 @@ $(FLOW_STAMPS)/cts: FORCE
 	@$(FLOW_STAMP) $@ $(FLOW_ROOT)/flow/config_route.mk $(FLOW_ROOT)/flow/cts_prepare.tcl $(FLOW_ROOT)/flow/post_cts.tcl \
 	  $(FLOW_ROOT)/flow/clock_balance.tcl
 
+$(FLOW_STAMPS)/grt: FORCE
+	@$(FLOW_STAMP) $@ $(FLOW_ROOT)/flow/global_route.tcl
+
 $(FLOW_STAMPS)/final: FORCE
 	@$(FLOW_STAMP) $@ $(FLOW_ROOT)/flow/layer_rc.tcl
 
@@ -108,7 +111,7 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts
 # Global routing, with repair on its parasitics
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/grt
 	$(FLOW_ORFS) clean_route
 	$(FLOW_ORFS) do-5_1_grt
 	FLOW_DB=$@ FLOW_REPORT=$(FLOW_CHECKS)/grt_timing.txt $(FLOW_TIMING)

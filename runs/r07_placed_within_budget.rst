@@ -1,5 +1,5 @@
-r07: placed timing within 5% of the period
-==========================================
+r07: placed timing within 5% of the period, and its clock tree
+==============================================================
 
 This run placed the RTL of commit ``eafd60a``, in which each of the estimate output's four symbol phases has a phase
 table of its own, so that the stream, symbol and antenna selects follow the tables. The flow settings were those of
@@ -53,5 +53,30 @@ Worst slack per pipeline stage (``make flow_checks``):
 
 The worst path is the estimate output's second rotation stage (-23.3 ps), within the -41 ps that 5% of the period
 allows, and no output port is among the 20 worst endpoints. SLVT is 11.0% of the cells, no chain register drives
-more than 32 loads, and the floorplan check passed with 17 chains of 1,009 to 1,021 flip-flops (1.2% apart). This
-run has not yet gone through the clock tree.
+more than 32 loads, and the floorplan check passed with 17 chains of 1,009 to 1,021 flip-flops (1.2% apart).
+
+Clock tree
+----------
+
+The clock tree stage ran with the scripts of run r04 (``clock_balance.tcl`` with an 80 um reach). It bypassed 54
+delay buffers and moved 68, 25 and 14 gates in its three passes. Repair found 309 setup and 6,548 hold endpoints,
+ended setup at +0.1 ps in its own view and hold at -31.9 ps with 42 hold buffers (RSZ-0064), in 16 minutes.
+``timing_report.tcl`` and ``clock_report.tcl`` on the result:
+
+::
+
+    wns_ps -40.9
+    tns_ps -176.1
+    hold_wns_ps -26.7
+    hold_tns_ps -124.9
+
+    clock      sinks        count    min_ps   mean_ps    max_ps   skew_ps
+    clk_core   registers    16158     329.1     388.1     554.2     225.1
+    clk_core   macros           7     173.3     299.6     456.7     283.4
+    clk_ring   registers     1021     194.4     201.4     209.3      14.9
+
+Every unit's registers meet setup within 5.1 ps; the worst setup paths end at the estimate buffers' data inputs
+(-40.9 ps) and the worst hold paths at estimate buffer 0's address inputs (-26.7 ps). The macros' clock arrivals
+spread over 283 ps, since each joins the input net of the nearest leaf buffer, whatever that net's arrival. Compared
+with r04 after its tree (-43.6 ps setup, -131.2 ps hold), the scan-input hold misses are gone; r04's came from the
+late gated groups next to ungated ones in a chain.

@@ -89,12 +89,12 @@ count (buffers and ties included) and the placed instance count (taps and repair
      - 310.0 x 155.0
    * - r07
      - ``eafd60a``
-     - detailed placement
+     - clock tree (global routing under way)
      - 123,018
-     - 122,965 logic cells
-     - -23.3
-     - -0.36
-     - -11.8
+     - 122,965 logic cells placed
+     - -40.9 after the tree (-23.3 placed)
+     - -0.18 (-0.36 placed)
+     - -26.7 after the tree
      - not routed
      - not routed
      - 312.4 x 156.3

@@ -71,7 +71,7 @@ reason = "asynchronous ring reset pin into its two-flop reset_synchronizer; test
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core_reset.second_stage"]
+from = ["core_reset"]
 reason = "the synchronized core reset reaches clk_ring only as the core-in-reset flag, through a bit_synchronizer"
 
 [[crossing]]

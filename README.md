@@ -26,7 +26,7 @@ check that produced it; bench, coverage and mutant figures come from the RTL of 
 |---|---|---|---|
 | Clock `clk_core` | 1228.8 MHz (813.8 ps) at SS, 0.63 V, 100 C | placed WNS -23.3 ps, TNS -0.36 ns, ideal clocks | r07 |
 | Placed slack within 5% of the period | WNS no worse than -41 ps after placement | met: -23.3 ps (-21.3 ps at global placement) | r07 |
-| Slack after the clock tree | no negative slack at sign-off | setup -43.6 ps, hold -131.2 ps (scan inputs), not signed off | r04 |
+| Slack after the clock tree | no negative slack at sign-off | setup -40.9 ps and hold -26.7 ps, both at estimate buffer inputs; not signed off | r07 |
 | Global routing | no overflow | 0 overflow, 1.27 m of wire, 26.8% of the resources | r04 |
 | Detailed routing | no violation | 39,486 after the first pass, mostly M2 end-of-line and spacing; stopped | r04 |
 | Lane latency | at most 13 cycles, equal for every lane | 12 cycles, asserted in the RTL (`make bench-lanes` runs the assertions) | bench |
@@ -62,15 +62,15 @@ Closed, with the run that shows it:
 - Own checks and simulations, each seen to fail on a bad input: chain fanout, SLVT share, stage slack, floorplan and
   scan targets with the chain trace, supply connection, scan shift simulation, four-state reset simulation, netlist
   latency simulation (`make flow_tests`, `make four-state`, `make netlist-latency`).
-- `signoff run --only structure,crossings` passes on run r04's netlist after the clock tree, with the crossing
+- `signoff run --only size,structure,crossings` passes on run r07's netlist after the clock tree, with the crossing
   entries of `signoff/hanoi_chest.toml`.
 
 Open:
 
 - Clock tree: the stock tree put the 76 clock gates on a tree of their own and left the gated groups up to 190 ps
-  behind the ungated registers. `flow/clock_balance.tcl` moves the gates to other tree nets, which brought setup to
-  -43.6 ps after repair, but the register arrivals still spread over 279 ps and hold stopped at -131.2 ps on scan
-  inputs (run r04). The tree needs a structure of its own before sign-off.
+  behind the ungated registers (run r04). `flow/clock_balance.tcl` moves the gates to other tree nets; on run r07
+  repair then reached -40.9 ps setup and -26.7 ps hold, both at the estimate buffers, but the register arrivals
+  still spread over 225 ps and the macros' over 283 ps. The tree needs a structure of its own before sign-off.
 - Detailed routing: run r04's first pass left 39,486 violations, most on M2, after 78 minutes at a 41 GB peak, and
   the run was stopped in its second pass. The global router's M2 and M3 adjustments must leave the detailed router
   more room. Then the GDS, the hand-off views and the whole `signoff run` of both modes, the routed-netlist latency
