@@ -80,3 +80,32 @@ Every unit's registers meet setup within 5.1 ps; the worst setup paths end at th
 spread over 283 ps, since each joins the input net of the nearest leaf buffer, whatever that net's arrival. Compared
 with r04 after its tree (-43.6 ps setup, -131.2 ps hold), the scan-input hold misses are gone; r04's came from the
 late gated groups next to ungated ones in a chain.
+
+Global routing
+--------------
+
+Global routing (the stage's first step, before its repair) ran with the new ``flow/global_route.tcl``, which keeps half of M2 and 35% of M3 from the global
+router (stock: a quarter of every layer), because run r04's first detailed pass left most of its violations on M2.
+It needed 15 extra iterations to remove overflow and then reported none:
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              714879        358068           50.09%             0 /  0 /  0
+    M3             1234566        447274           36.23%             0 /  0 /  0
+    M4             1143272        520270           45.51%             0 /  0 /  0
+    M5             1207585        175542           14.54%             0 /  0 /  0
+    M6              934251        322850           34.56%             0 /  0 /  0
+    M7              904201         22621            2.50%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1319854 um
+
+M2 carries 21% less wire than in r04 (358,068 against 454,152 units of demand), M4 24% more, and the total wire grew
+by 4%. With global routing parasitics, the stage's timing repair found 689 setup endpoints and began at -306.5 ps,
+at the lane accumulators (``stage6_accumulators``), against -40.9 ps after the tree with placement estimates; it had
+reached -135.4 ps after 1,418 iterations when the session's work stopped, so the stage did not finish. The gap
+between the two estimates is the next thing to read: the detours that the tighter M2 forces, or the global router's
+layer resistances, on the lane paths. Whether that is enough room for the detailed router is not known yet: detailed routing was not started in
+this session, since its first pass alone took 78 minutes and 41 GB in r04.
+
+``signoff run --only gatesim`` with this run's synthesized netlist and its netlist after the clock tree passed all
+36 runs on each (26 minutes), and ``--only size,structure,crossings`` passed on the netlist after the tree.

@@ -89,15 +89,19 @@ count (buffers and ties included) and the placed instance count (taps and repair
      - 310.0 x 155.0
    * - r07
      - ``eafd60a``
-     - clock tree (global routing under way)
+     - global routing, repair unfinished
      - 123,018
      - 122,965 logic cells placed
      - -40.9 after the tree (-23.3 placed)
      - -0.18 (-0.36 placed)
      - -26.7 after the tree
-     - not routed
+     - 0 at global routing
      - not routed
      - 312.4 x 156.3
 
 Hold figures before the tree are those of the SRAM inputs, which the clock tree stage repairs. Runs r01 and r02 were made with the flow
 scripts of commit ``da30cc8`` in their working state of the time; r03 with that commit's scripts.
+
+Runs r04 and r07 ran their stages after placement with the flow's own stage targets (``do-4_1_cts``,
+``do-5_1_grt`` and so on) and the committed scripts, not through ``make cts``: the constraints had been edited in
+between, and the content stamp of synthesis, which covers the SDC, would have redone the whole run.

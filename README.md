@@ -14,9 +14,9 @@ Detailed placement of run r07: SRAM macros dark grey, filter lanes blue, pilot w
 orange, sequencer and coefficient path purple, estimate output red, ring node teal, pass-through stages in their two
 grey columns, cells of other units light grey.
 
-The design is **not signed off**. The RTL of commit `eafd60a` (run r07) is placed within 5% of the period at SS. The first pass
-through the clock tree and routing was made on run r04 (RTL `426f4c7`): global routing without overflow, then
-detailed routing, which was stopped in its second pass with 39,486 violations left by the first. No GDS, hand-off
+The design is **not signed off**. The RTL of commit `eafd60a` (run r07) is placed within 5% of the period at SS and has gone
+through the clock tree and global routing without overflow. The first detailed routing was made on run r04 (RTL
+`426f4c7`) and stopped in its second pass with 39,486 violations left by the first. No GDS, hand-off
 view or whole sign-off run exists yet. Every figure below names the run or
 check that produced it; bench, coverage and mutant figures come from the RTL of `eafd60a`.
 
@@ -27,7 +27,7 @@ check that produced it; bench, coverage and mutant figures come from the RTL of 
 | Clock `clk_core` | 1228.8 MHz (813.8 ps) at SS, 0.63 V, 100 C | placed WNS -23.3 ps, TNS -0.36 ns, ideal clocks | r07 |
 | Placed slack within 5% of the period | WNS no worse than -41 ps after placement | met: -23.3 ps (-21.3 ps at global placement) | r07 |
 | Slack after the clock tree | no negative slack at sign-off | setup -40.9 ps and hold -26.7 ps, both at estimate buffer inputs; not signed off | r07 |
-| Global routing | no overflow | 0 overflow, 1.27 m of wire, 26.8% of the resources | r04 |
+| Global routing | no overflow | 0 overflow, 1.32 m of wire, M2 kept half free for the detailed router | r07 |
 | Detailed routing | no violation | 39,486 after the first pass, mostly M2 end-of-line and spacing; stopped | r04 |
 | Lane latency | at most 13 cycles, equal for every lane | 12 cycles, asserted in the RTL (`make bench-lanes` runs the assertions) | bench |
 | Pass-through latency | exactly 2 cycles | 2 cycles on every cycle of the pass_through run, and on the placed netlist | bench, `make netlist-latency` |
@@ -63,7 +63,8 @@ Closed, with the run that shows it:
   scan targets with the chain trace, supply connection, scan shift simulation, four-state reset simulation, netlist
   latency simulation (`make flow_tests`, `make four-state`, `make netlist-latency`).
 - `signoff run --only size,structure,crossings` passes on run r07's netlist after the clock tree, with the crossing
-  entries of `signoff/hanoi_chest.toml`.
+  entries of `signoff/hanoi_chest.toml`, and `--only gatesim` passes all 36 runs on run r07's synthesized netlist
+  and on its netlist after the clock tree.
 
 Open:
 
@@ -72,8 +73,9 @@ Open:
   repair then reached -40.9 ps setup and -26.7 ps hold, both at the estimate buffers, but the register arrivals
   still spread over 225 ps and the macros' over 283 ps. The tree needs a structure of its own before sign-off.
 - Detailed routing: run r04's first pass left 39,486 violations, most on M2, after 78 minutes at a 41 GB peak, and
-  the run was stopped in its second pass. The global router's M2 and M3 adjustments must leave the detailed router
-  more room. Then the GDS, the hand-off views and the whole `signoff run` of both modes, the routed-netlist latency
+  the run was stopped in its second pass. Run r07's global routing now keeps half of M2 and 35% of M3 free, without
+  overflow, but with global routing parasitics its repair began at -306.5 ps (lane accumulators) against -40.9 ps
+  before, and had not finished; its detailed routing has not been run. Then the GDS, the hand-off views and the whole `signoff run` of both modes, the routed-netlist latency
   and scan shift simulations, and R7 of the design review after routing.
 - RTL freeze: not declared, since the runs above may still ask for RTL changes.
 - The design has about 119,000 cells against the plan's 50,000. Each filter lane alone is about 13,500 cells. Two
