@@ -9,44 +9,7 @@ set tolerance 12.0
 set reach [expr {80 * [$block getDbUnitsPerMicron]}]
 set wire_cost 0.4
 
-proc clock_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
-proc arrival {pin} {
-  set value [get_property [get_pins $pin] arrival_max_rise]
-  if {![string is double -strict $value]} {
-    error "clock_balance: no arrival at $pin"
-  }
-  return $value
-}
-
-# Registers of each clock gate, and the ungated clk_core registers
-proc gate_of {inst} {
-  return [gate_above [[$inst findITerm CLK] getNet]]
-}
-
-proc gate_above {net} {
-  for {set depth 0} {$depth < 32} {incr depth} {
-    set driver [clock_driver $net]
-    if {$driver eq ""} {
-      foreach bterm [$net getBTerms] {
-        return "port:[$bterm getName]"
-      }
-      return ""
-    }
-    if {[string match ICG* [[$driver getMaster] getName]]} {
-      return [$driver getName]
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return ""
-}
+source [file join [file dirname [info script]] clock_procs.tcl]
 
 # Bypass the tree builder's delay buffers
 # They delay the whole register tree by about 180 ps at SS to meet the gates' estimated latency, and the gates
@@ -85,18 +48,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   set target [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
 
   # Tree nets that a gate may join, with their arrival
-  set candidates {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[regexp {^clkbuf_.*_clk_core(_regs)?$} $name]} {
-      set net [[$inst findITerm Y] getNet]
-      if {[gate_above $net] ne "port:clk_core"} {
-        continue
-      }
-      lassign [$inst getLocation] x y
-      lappend candidates [list $net [arrival $name/Y] $x $y]
-    }
-  }
+  set candidates [ungated_tree_nets $block]
 
   set moved 0
   dict for {gate members} $groups {
@@ -114,20 +66,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     }
     set need [expr {[arrival $gate/CLK] - ($mean - $target)}]
     lassign [$inst getLocation] gate_x gate_y
-    set best ""
-    set best_cost 0
-    foreach candidate $candidates {
-      lassign $candidate net net_arrival x y
-      set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
-      if {$distance > $reach} {
-        continue
-      }
-      set cost [expr {abs($net_arrival - $need) + $wire_cost * $distance / [$block getDbUnitsPerMicron]}]
-      if {$best eq "" || $cost < $best_cost} {
-        set best $net
-        set best_cost $cost
-      }
-    }
+    lassign [best_tree_net $candidates $gate_x $gate_y $need $reach $wire_cost] best
     if {$best eq "" || $best eq [$pin getNet]} {
       continue
     }

@@ -1,16 +1,15 @@
 # Hanoi-ChEst timing repair after the clock tree
 
 # Hang each SRAM clock pin on the register tree beside it
-# The pin joins the input net of the nearest leaf buffer, so the macro is clocked one buffer ahead of the flops
-# around it. That gives its read path more time and its inputs more hold margin, as the plan's hold budget asks.
+# The pin first joins the input net of the nearest leaf buffer, so that every clock pin is timed while the gates
+# are balanced; macro_clocks.tcl then moves it to the net that meets the plan's early macro clock.
+source [file join [file dirname [info script]] clock_procs.tcl]
 set block [ord::get_db_block]
 foreach entry $::hanoi_macro_clocks {
   lassign $entry name root
   set inst [$block findInst $name]
   set pin [$inst findITerm clk]
-  set box [$pin getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [pin_centre $pin] pin_x pin_y
 
   set nearest ""
   set nearest_distance 0
@@ -43,6 +42,9 @@ estimate_parasitics -placement
 
 # Bring the gated register groups to the ungated ones' arrival, then read the budgets again
 source [file join [file dirname [info script]] clock_balance.tcl]
+
+# Move each SRAM clock to the tree net that clocks it a set time ahead of the registers
+source [file join [file dirname [info script]] macro_clocks.tcl]
 source $::env(HANOI_SDC)
 estimate_parasitics -placement
 

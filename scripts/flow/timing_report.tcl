@@ -13,6 +13,13 @@ set final_spef [file join $::env(RESULTS_DIR) 6_final.spef]
 if {$stage eq "6_final.odb" && [file exists $final_spef]} {
   read_spef $final_spef
   set parasitics "extracted"
+} elseif {[string match 5_* $stage]} {
+  # The global routes are kept in the database; without them this stage's report means nothing
+  if {![grt::have_routes]} {
+    error "timing_report: $stage holds no global routes"
+  }
+  estimate_parasitics -global_routing
+  set parasitics "global routing"
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
@@ -58,4 +65,9 @@ report_checks -scenes slow -path_delay max -group_path_count 20 -endpoint_path_c
 report_checks -scenes slow -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \
   >> $::env(FLOW_REPORT)
 report_checks -scenes fast -path_delay min -group_path_count 5 -format end >> $::env(FLOW_REPORT)
+# The worst path with its launch and capture clock paths in full, to tell wire from skew
+if {$::clock_tree_built} {
+  report_checks -scenes slow -path_delay max -format full_clock_expanded -fields {cap fanout} -digits 1 \
+    >> $::env(FLOW_REPORT)
+}
 puts "timing_report: written to $::env(FLOW_REPORT)"
