@@ -10,7 +10,9 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set macro_lead 30.0
 set macro_reach [expr {150 * $units}]
-set macro_wire_cost 0.4
+# A buffer's input adds about 2 fF to a tree net, so the wire to it costs less than a gate's whole group does in
+# clock_balance.tcl (0.4 ps/um); a first trial at 0.4 left two macros 72 and 87 ps early rather than reach further.
+set macro_wire_cost 0.15
 
 set free {}
 foreach inst [$block getInsts] {
@@ -25,28 +27,86 @@ set macro_target [expr {[tcl::mathop::+ {*}$free] / [llength $free] - $macro_lea
 
 set macro_candidates [ungated_tree_nets $block]
 
-set hung 0
+# Each SRAM gets a clock buffer of its own beside its clock pin
+# Hung on a tree net directly, the macro's pin and wire slowed that net: in a first trial three macros shared one
+# net and arrived 72 to 180 ps after its 342 ps. The buffer keeps the macro's load off the tree, and the passes below
+# correct each choice by the arrival measured at the pin.
+set macro_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+if {$macro_buffer eq "NULL"} {
+  error "macro_clocks: no BUFx12_ASAP7_75t_L"
+}
+set macro_buffer_delay 25.0
+set macro_tolerance 8.0
+set macro_buffers {}
+set index 0
 foreach entry $::hanoi_macro_clocks {
   set name [lindex $entry 0]
   set inst [$block findInst $name]
   set pin [$inst findITerm clk]
   lassign [pin_centre $pin] pin_x pin_y
-  lassign [best_tree_net $macro_candidates $pin_x $pin_y $macro_target $macro_reach $macro_wire_cost] \
-    best best_arrival best_distance
+  # Outside the macro's edge that carries the pin
+  set box [$inst getBBox]
+  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+    set x [expr {[$box xMin] - [$macro_buffer getWidth] - 3 * $units}]
+  } else {
+    set x [expr {[$box xMax] + 3 * $units}]
+  }
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min($x, [$core xMax] - [$macro_buffer getWidth]))}]
+  set buffer [odb::dbInst_create $block $macro_buffer "macro_clock_buffer_$index"]
+  $buffer setLocation $x [expr {$pin_y - [$macro_buffer getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "macro_clock_net_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $pin disconnect
+  $pin connect $net
+  lassign [best_tree_net $macro_candidates $x $pin_y [expr {$macro_target - $macro_buffer_delay}] $macro_reach \
+    $macro_wire_cost] best
   if {$best eq ""} {
     error "macro_clocks: no ungated clk_core tree net within reach of $name"
   }
-  $pin disconnect
-  $pin connect $best
-  incr hung
-  puts [format "macro_clocks: %s on %s (net arrival %.0f ps, %.0f um away, target %.0f ps)" $name \
-    [$best getName] $best_arrival [expr {$best_distance / double($units)}] $macro_target]
+  [$buffer findITerm A] connect $best
+  lappend macro_buffers [list $name $buffer $x $pin_y]
+  incr index
 }
-if {$hung != [llength $::hanoi_macro_clocks]} {
-  error "macro_clocks: hung $hung of [llength $::hanoi_macro_clocks] SRAM clock pins"
-}
+global_connect
 estimate_parasitics -placement
-foreach entry $::hanoi_macro_clocks {
-  set name [lindex $entry 0]
-  puts [format "macro_clocks: %s clock arrives at %.0f ps" $name [arrival $name/clk]]
+
+# Correct each buffer's input net by the arrival measured at its macro
+# The tree nets' arrivals are read again in each pass, since the buffers' inputs load them.
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set macro_candidates [ungated_tree_nets $block]
+  set moved 0
+  foreach entry $macro_buffers {
+    lassign $entry name buffer x y
+    set error [expr {[arrival $name/clk] - $macro_target}]
+    if {abs($error) < $macro_tolerance} {
+      continue
+    }
+    set input [$buffer findITerm A]
+    set need [expr {[arrival [$buffer getName]/A] - $error}]
+    lassign [best_tree_net $macro_candidates $x $y $need $macro_reach $macro_wire_cost] best best_arrival
+    if {$best eq "" || $best eq [$input getNet]} {
+      continue
+    }
+    puts [format "macro_clocks: pass %d, %s %+.0f ps off, buffer input from %s to %s (%.0f ps)" $pass $name \
+      $error [[$input getNet] getName] [$best getName] $best_arrival]
+    $input disconnect
+    $input connect $best
+    incr moved
+  }
+  estimate_parasitics -placement
+  puts "macro_clocks: pass $pass moved $moved buffer inputs"
 }
+
+set spread {}
+foreach entry $macro_buffers {
+  lassign $entry name buffer
+  set value [arrival $name/clk]
+  lappend spread $value
+  puts [format "macro_clocks: %s clocked by %s from %s, arrives at %.0f ps (target %.0f ps)" $name \
+    [$buffer getName] [[[$buffer findITerm A] getNet] getName] $value $macro_target]
+}
+set spread [lsort -real $spread]
+puts [format "macro_clocks: SRAM clock arrivals %.0f to %.0f ps" [lindex $spread 0] [lindex $spread end]]

@@ -5,12 +5,11 @@ set stage [file tail $::env(FLOW_DB)]
 load_design $stage 2_floorplan.sdc
 set ::clock_tree_built 1
 source $::env(FLOW_REPORT_SDC)
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+source [file join [file dirname [info script]] parasitics.tcl]
 
 # Insertion delay and skew at the slow corner, registers and SRAMs apart
 set report [open $::env(FLOW_REPORT) w]
-puts $report "design $stage, slow corner, placement parasitics, propagated clocks"
+puts $report "design $stage, slow corner, $parasitics parasitics, propagated clocks"
 puts $report [format "%-10s %-10s %7s %9s %9s %9s %9s" clock sinks count min_ps mean_ps max_ps skew_ps]
 set failed 0
 foreach clock {clk_core clk_ring} {
@@ -48,6 +47,46 @@ foreach clock {clk_core clk_ring} {
     puts $report [format "%-10s %-10s %7d %9.1f %9.1f %9.1f %9.1f" $clock $kind [llength $sorted] $low \
       [expr {$total / [llength $sorted]}] $high [expr {$high - $low}]]
   }
+}
+
+# Hold at every SRAM input at FF, with the macro's clock arrival at SS
+# The plan sets the macro clocks early at SS and checks their inputs' hold at FF.
+puts $report [format "\n%-40s %10s %8s %14s %14s" sram arrival_ps inputs worst_hold_ps worst_setup_ps]
+foreach cell [get_cells -hierarchical *] {
+  if {![string match fakeram_* [get_property $cell ref_name]]} {
+    continue
+  }
+  set name [get_full_name $cell]
+  set clock_pin [get_pins $name/clk]
+  set worst ""
+  set worst_setup ""
+  set count 0
+  foreach pin [get_pins $name/*] {
+    if {[get_property $pin direction] ne "input" || [get_full_name $pin] eq "$name/clk"} {
+      continue
+    }
+    set paths [find_timing_paths -to $pin -path_delay min -scenes fast]
+    if {[llength $paths] == 0} {
+      continue
+    }
+    incr count
+    set slack [get_property [lindex $paths 0] slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+    set paths [find_timing_paths -to $pin -path_delay max -scenes slow]
+    set slack [get_property [lindex $paths 0] slack]
+    if {$worst_setup eq "" || $slack < $worst_setup} {
+      set worst_setup $slack
+    }
+  }
+  if {$count == 0} {
+    puts "clock_report: no timed input at $name"
+    incr failed
+    continue
+  }
+  puts $report [format "%-40s %10.1f %8d %14.1f %14.1f" $name [get_property $clock_pin arrival_max_rise] $count \
+    $worst $worst_setup]
 }
 
 # Utilization of the core

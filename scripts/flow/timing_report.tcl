@@ -8,23 +8,7 @@ load_design $stage 2_floorplan.sdc
 set ::clock_tree_built [expr {[string index $stage 0] >= 4}]
 source $::env(FLOW_REPORT_SDC)
 
-# Parasitics: extracted on the final database, else estimated from placement
-set final_spef [file join $::env(RESULTS_DIR) 6_final.spef]
-if {$stage eq "6_final.odb" && [file exists $final_spef]} {
-  read_spef $final_spef
-  set parasitics "extracted"
-} elseif {[string match 5_* $stage]} {
-  # The global routes are kept in the database; without them this stage's report means nothing
-  if {![grt::have_routes]} {
-    error "timing_report: $stage holds no global routes"
-  }
-  estimate_parasitics -global_routing
-  set parasitics "global routing"
-} else {
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
-  set parasitics "placement"
-}
+source [file join [file dirname [info script]] parasitics.tcl]
 
 # Slack at the slow corner, then the worst paths
 set slow [sta::find_scene slow]
