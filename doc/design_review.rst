@@ -55,8 +55,9 @@ run are placement and routing runs that the run records will hold.
      - high
      - No macro stands against the west or east edge. All 513 bus pins lie in the north band on both edges. The
        estimate buffers stand back to back with window 3, with ``estimate_output`` between them and the east edge.
-     - Pin sides and heights in the floorplan check (every placement run), and global routing of run r04: no
-       overflow on any layer, M2 at 43% and M4 at 38% of their resources
+     - Pin sides and heights in the floorplan check (every placement run), and global routing of runs r04 and r08:
+       no overflow on any layer (r04: M2 at 43% and M4 at 38% of their resources; r08, with half of M2 and 35% of
+       M3 kept from the global router: M2 at 49% and M4 at 45%)
    * - R6
      - The south row did not fit. A lane pair with two window controls (about 2,540 um2) needs 36 to 43 um between
        84 um macros, and with a 62 um west section the row came to 254 to 269 um.
@@ -72,8 +73,10 @@ run are placement and routing runs that the run records will hold.
      - medium
      - Two hold buffers an SRAM input are budgeted (about 1,700 cells), with room at each pin edge. Any macro clock
        skew is set at SS and checked at FF.
-     - Hold report at FF after the clock tree (run r04, open: hold repair stopped at -131.2 ps on scan inputs) and
-       after routing (not yet run)
+     - Hold report at FF after the clock tree: run r04 stopped at -131.2 ps on scan inputs; run r08 clocks each
+       SRAM through a buffer of its own at 333 to 370 ps at SS (target 341 ps, 30 ps ahead of the ungated
+       registers) and every SRAM input meets hold at FF, worst +9.4 ps (``clock_report.tcl``, placement
+       parasitics). After routing: not yet run (r08's detailed routing was stopped in its second pass)
    * - R8
      - A time-filter stage that first added F0 and F1 (36 bits) and then formed a 53-bit product needed about 826 ps
        against 813.8 ps.

@@ -98,9 +98,23 @@ count (buffers and ties included) and the placed instance count (taps and repair
      - 0 at global routing
      - not routed
      - 312.4 x 156.3
+   * - r08
+     - ``eafd60a``
+     - detailed routing, stopped in its second pass
+     - 123,018
+     - 57.2% of the core after the tree
+     - -3.5 after the tree (-271.0 at global routing)
+     - -0.004 (-32.1 at global routing)
+     - -94.2 after the tree (-184.7 at global routing)
+     - 0 at global routing
+     - 32,797 after the first pass
+     - 312.4 x 156.3
 
 Hold figures before the tree are those of the SRAM inputs, which the clock tree stage repairs. Runs r01 and r02 were made with the flow
 scripts of commit ``da30cc8`` in their working state of the time; r03 with that commit's scripts.
+
+Run r08 is the first made from a clean flow folder by the stage targets alone (``make place``, ``make cts``,
+``make grt``, ``make route``), with the flow of commit ``8987928``.
 
 Runs r04 and r07 ran their stages after placement with the flow's own stage targets (``do-4_1_cts``,
 ``do-5_1_grt`` and so on) and the committed scripts, not through ``make cts``: the constraints had been edited in

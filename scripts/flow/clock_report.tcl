@@ -12,6 +12,7 @@ set report [open $::env(FLOW_REPORT) w]
 puts $report "design $stage, slow corner, $parasitics parasitics, propagated clocks"
 puts $report [format "%-10s %-10s %7s %9s %9s %9s %9s" clock sinks count min_ps mean_ps max_ps skew_ps]
 set failed 0
+set means [dict create]
 foreach clock {clk_core clk_ring} {
   set pins [all_registers -clock [get_clocks $clock] -clock_pins]
   set groups [dict create registers {} macros {}]
@@ -46,6 +47,66 @@ foreach clock {clk_core clk_ring} {
     set high [lindex $sorted end]
     puts $report [format "%-10s %-10s %7d %9.1f %9.1f %9.1f %9.1f" $clock $kind [llength $sorted] $low \
       [expr {$total / [llength $sorted]}] $high [expr {$high - $low}]]
+    if {$kind eq "registers"} {
+      dict set means $clock [expr {$total / [llength $sorted]}]
+    }
+  }
+}
+
+# Registers on port paths against their clock's mean register arrival, at SS
+# Port budgets count from that mean, so a register far from it shifts its port's budget. The window is 5% of the
+# period or 30 ps, whichever is larger.
+set inputs {}
+foreach port [all_inputs] {
+  if {[lsearch -exact {clk_core clk_ring} [get_full_name $port]] < 0} {
+    lappend inputs $port
+  }
+}
+set port_registers [dict create]
+foreach path [find_timing_paths -from $inputs -scenes slow -group_path_count 1000000 -endpoint_path_count 1 \
+                -unique_paths_to_endpoint] {
+  dict set port_registers [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
+}
+foreach path [find_timing_paths -to [all_outputs] -scenes slow -group_path_count 1000000 -endpoint_path_count 1] {
+  set start [get_property $path startpoint]
+  if {[llength [get_ports -quiet [get_full_name $start]]] > 0} {
+    continue
+  }
+  dict set port_registers [get_full_name [get_cells -of_objects $start]] 1
+}
+puts $report [format "\n%-10s %-20s %7s %9s %9s %9s %9s" clock unit port_regs window_ps outside min_dev max_dev]
+foreach clock {clk_core clk_ring} {
+  set period [get_property [get_clocks $clock] period]
+  set window [expr {max(0.05 * $period, 30.0)}]
+  set units [dict create]
+  dict for {cell unused} $port_registers {
+    set pin [get_pins -quiet $cell/CLK]
+    if {$pin eq ""} {
+      set pin [get_pins -quiet $cell/clk]
+    }
+    if {$pin eq ""} {
+      continue
+    }
+    set names {}
+    foreach pin_clock [get_property $pin clocks] {
+      lappend names [get_name $pin_clock]
+    }
+    if {[lsearch -exact $names $clock] < 0} {
+      continue
+    }
+    set deviation [expr {[get_property $pin arrival_max_rise] - [dict get $means $clock]}]
+    dict lappend units [lindex [split $cell ./] 0] $deviation
+  }
+  dict for {unit deviations} $units {
+    set outside 0
+    foreach deviation $deviations {
+      if {abs($deviation) > $window} {
+        incr outside
+      }
+    }
+    set deviations [lsort -real $deviations]
+    puts $report [format "%-10s %-20s %7d %9.1f %9d %9.1f %9.1f" $clock $unit [llength $deviations] $window $outside \
+      [lindex $deviations 0] [lindex $deviations end]]
   }
 }
 

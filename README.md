@@ -14,11 +14,14 @@ Detailed placement of run r07: SRAM macros dark grey, filter lanes blue, pilot w
 orange, sequencer and coefficient path purple, estimate output red, ring node teal, pass-through stages in their two
 grey columns, cells of other units light grey.
 
-The design is **not signed off**. The RTL of commit `eafd60a` (run r07) is placed within 5% of the period at SS and has gone
-through the clock tree and global routing without overflow. The first detailed routing was made on run r04 (RTL
-`426f4c7`) and stopped in its second pass with 39,486 violations left by the first. No GDS, hand-off
-view or whole sign-off run exists yet. Every figure below names the run or
-check that produced it; bench, coverage and mutant figures come from the RTL of `eafd60a`.
+The design is **not signed off**. Run r08 (RTL of commit `eafd60a`, flow of commit `8987928`) rebuilt the block
+from a clean flow folder through placement, the clock tree and global routing without overflow, and its detailed
+routing finished a first pass with 32,797 violations, most of them M2 end-of-line keep-outs at the cells' pins,
+and was stopped in its second pass.
+With global-route parasitics its timing reads -271.0 ps setup and -184.7 ps hold, because long nets of the gated
+lane clocks carry far more wire than the tree's estimate (runs/r08_first_routed_pass.rst). No GDS, hand-off view or
+whole sign-off run exists yet. Every figure below names the run or check that produced it; bench, coverage and
+mutant figures come from the RTL of `eafd60a`.
 
 ## Targets and results
 
@@ -26,9 +29,11 @@ check that produced it; bench, coverage and mutant figures come from the RTL of 
 |---|---|---|---|
 | Clock `clk_core` | 1228.8 MHz (813.8 ps) at SS, 0.63 V, 100 C | placed WNS -23.3 ps, TNS -0.36 ns, ideal clocks | r07 |
 | Placed slack within 5% of the period | WNS no worse than -41 ps after placement | met: -23.3 ps (-21.3 ps at global placement) | r07 |
-| Slack after the clock tree | no negative slack at sign-off | setup -40.9 ps and hold -26.7 ps, both at estimate buffer inputs; not signed off | r07 |
-| Global routing | no overflow | 0 overflow, 1.32 m of wire, M2 kept half free for the detailed router | r07 |
-| Detailed routing | no violation | 39,486 after the first pass, mostly M2 end-of-line and spacing; stopped | r04 |
+| Slack after the clock tree | no negative slack at sign-off | setup -3.5 ps, hold -94.2 ps at five scan inputs of the estimate output (placement parasitics); with global-route parasitics setup -271.0 ps and hold -184.7 ps, set by the lane clocks' long nets; not signed off | r08 |
+| SRAM clocks | set early at SS, SRAM input hold checked at FF | arrivals 333 to 370 ps at SS against a target of 341 ps (ungated register mean less 30 ps); every SRAM input meets hold at FF after the tree, worst +9.4 ps (placement parasitics) | r08 |
+| Port registers near the clock mean | within 5% of the period (40.7 ps) of the mean register arrival | 166 of 1,241 port-path registers outside, 131 of them the estimate output's outputs (up to +164 ps) | r08, `clock_report.tcl` after the tree |
+| Global routing | no overflow | 0 overflow, 1.30 m of wire; half of M2 and 35% of M3 are kept from the global router, which fills 49% of the M2 left | r08 |
+| Detailed routing | no violation | 32,797 after the first pass (82 minutes, 41.5 GB peak on 6 threads), 21,000 of them on M2; stopped in the second pass | r08 |
 | Lane latency | at most 13 cycles, equal for every lane | 12 cycles, asserted in the RTL (`make bench-lanes` runs the assertions) | bench |
 | Pass-through latency | exactly 2 cycles | 2 cycles on every cycle of the pass_through run, and on the placed netlist | bench, `make netlist-latency` |
 | Throughput, 273-PRB slot | at most 110,000 cycles at four lanes | 105,238 cycles (bench_slot_cycles) | bench |
@@ -62,21 +67,31 @@ Closed, with the run that shows it:
 - Own checks and simulations, each seen to fail on a bad input: chain fanout, SLVT share, stage slack, floorplan and
   scan targets with the chain trace, supply connection, scan shift simulation, four-state reset simulation, netlist
   latency simulation (`make flow_tests`, `make four-state`, `make netlist-latency`).
+- Flow from a clean folder by its stage targets through the clock tree and global routing without overflow (run
+  r08), with the SRAM clocks on buffers of their own and a clock report of each clock's insertion delay and skew,
+  the port-path registers against the mean, each SRAM's arrival with its inputs' worst hold at FF, and utilization
+  (`scripts/flow/clock_report.tcl`, written after the tree by `make cts`).
 - `signoff run --only size,structure,crossings` passes on run r07's netlist after the clock tree, with the crossing
   entries of `signoff/hanoi_chest.toml`, and `--only gatesim` passes all 36 runs on run r07's synthesized netlist
   and on its netlist after the clock tree.
 
 Open:
 
-- Clock tree: the stock tree put the 76 clock gates on a tree of their own and left the gated groups up to 190 ps
-  behind the ungated registers (run r04). `flow/clock_balance.tcl` moves the gates to other tree nets; on run r07
-  repair then reached -40.9 ps setup and -26.7 ps hold, both at the estimate buffers, but the register arrivals
-  still spread over 225 ps and the macros' over 283 ps. The tree needs a structure of its own before sign-off.
-- Detailed routing: run r04's first pass left 39,486 violations, most on M2, after 78 minutes at a 41 GB peak, and
-  the run was stopped in its second pass. Run r07's global routing now keeps half of M2 and 35% of M3 free, without
-  overflow, but with global routing parasitics its repair began at -306.5 ps (lane accumulators) against -40.9 ps
-  before, and had not finished; its detailed routing has not been run. Then the GDS, the hand-off views and the whole `signoff run` of both modes, the routed-netlist latency
+- Clock tree: run r08 clocks the SRAMs through buffers of their own (`flow/macro_clocks.tcl`), 333 to 370 ps at SS,
+  and every SRAM input meets hold at FF after the tree; `flow/clock_balance.tcl` brings the gated groups to the
+  ungated registers. The register arrivals still spread over 225 ps, 166 port-path registers lie outside the
+  40.7 ps window around the mean, and some upper tree buffers stand up to 148 um from their sinks: lane 0's
+  gated clock has a level-3 net whose driver is 70 um from its leaf buffers, and with global-route parasitics that
+  net alone makes the -271.0 ps setup and -184.7 ps hold. The tree needs a structure of its own: each buffer hung
+  on the nearest driver of the level above, a trunk per region, and the estimate output's leaves moved early.
+- Detailed routing: r08's first pass left 32,797 violations (r04: 39,486), 10,104 of them M2 end-of-line keep-outs
+  at cell pins although global routing left M2 half free. The first pass takes 82 minutes and 41.5 GB on 6
+  threads and the second about 90, so the run was stopped; routing waits for timing that is nearly met at global
+  routing. A site of padding in detailed placement could not legalize the fenced pass-through stages. Then the GDS, the hand-off views and the whole `signoff run` of both modes, the routed-netlist latency
   and scan shift simulations, and R7 of the design review after routing.
+- Timing repair after routing: global routing no longer repairs timing (r07's repair on global-route parasitics
+  began at -306.5 ps and did not finish); the routed database is to be repaired by a scripted ECO stage on
+  extracted parasitics, which is not written yet.
 - RTL freeze: not declared, since the runs above may still ask for RTL changes.
 - The design has about 119,000 cells against the plan's 50,000. Each filter lane alone is about 13,500 cells. Two
   lanes would come nearest 50,000 cells but miss the throughput goal, so the lane count stays at four.
