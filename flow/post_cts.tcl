@@ -40,6 +40,9 @@ set ::clock_tree_built 1
 source $::env(HANOI_SDC)
 estimate_parasitics -placement
 
+# Hang each tree buffer on the nearest driver of the level above
+source [file join [file dirname [info script]] clock_reparent.tcl]
+
 # Bring the gated register groups to the ungated ones' arrival, then read the budgets again
 source [file join [file dirname [info script]] clock_balance.tcl]
 

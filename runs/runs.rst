@@ -109,6 +109,17 @@ count (buffers and ties included) and the placed instance count (taps and repair
      - 0 at global routing
      - 32,797 after the first pass
      - 312.4 x 156.3
+   * - r09
+     - ``eafd60a``
+     - clock tree (r08's placement, buffers re-parented)
+     - 123,018
+     - 57.4% of the core after the tree
+     - -5.3 after the tree
+     - -0.005
+     - -1.2 after the tree
+     - not yet at this record
+     - not routed
+     - 312.4 x 156.3
 
 Hold figures before the tree are those of the SRAM inputs, which the clock tree stage repairs. Runs r01 and r02 were made with the flow
 scripts of commit ``da30cc8`` in their working state of the time; r03 with that commit's scripts.
