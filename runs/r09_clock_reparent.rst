@@ -51,3 +51,32 @@ Against r08 the hold misses after repair fell from -94.2 to -1.2 ps, setup staye
 SRAM input still meets hold at FF; but the register arrivals spread over 252 ps instead of 225, repair needed six
 times the hold buffers, and 136 port-path registers (r08: 166) still lie outside the 40.7 ps window, nearly all the
 estimate output's.
+
+Global routing
+--------------
+
+No overflow, 1.28 m of wire (r08: 1.30 m), 26 minutes. With global-route parasitics (``timing_report.tcl`` on
+``5_1_grt.odb``):
+
+::
+
+    wns_ps -254.1
+    tns_ps -25900.6
+    hold_wns_ps -126.2
+    hold_tns_ps -16695.6
+
+    worst setup slack per unit (ps)
+    u_pilot_intake          -26.0   1277 registers
+    u_offset_unit          -254.1    677 registers
+    u_offset_tracker        -55.5   1828 registers
+    u_window                -48.9   2192 registers
+    u_lane_sequencer         -7.6   1150 registers
+    u_coef_path            -160.0    667 registers
+    gen_lane               -228.1   5284 registers
+    u_estimate_output       -76.5   2193 registers
+
+Re-parenting narrowed the gap only a little: setup -254.1 ps against r08's -271.0, TNS -25.9 ns against -32.1,
+hold -126.2 ps against -184.7. The worst endpoint moved to the offset unit, with the lanes close behind. The full
+clock path of this run's worst endpoint was not printed: the report's expanded path took the last path group
+(clk_ring), which ``timing_report.tcl`` now fixes to clk_core. The clock tree still needs its own structure, and
+its nets an estimate during the tree stage that matches their routes, before detailed routing is worth a run.

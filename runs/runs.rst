@@ -111,13 +111,13 @@ count (buffers and ties included) and the placed instance count (taps and repair
      - 312.4 x 156.3
    * - r09
      - ``eafd60a``
-     - clock tree (r08's placement, buffers re-parented)
+     - global routing (r08's placement, buffers re-parented)
      - 123,018
      - 57.4% of the core after the tree
-     - -5.3 after the tree
-     - -0.005
-     - -1.2 after the tree
-     - not yet at this record
+     - -5.3 after the tree (-254.1 at global routing)
+     - -0.005 (-25.9 at global routing)
+     - -1.2 after the tree (-126.2 at global routing)
+     - 0 at global routing
      - not routed
      - 312.4 x 156.3
 

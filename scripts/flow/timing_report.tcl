@@ -51,7 +51,8 @@ report_checks -scenes slow -path_delay max -group_path_count 5 -fields {slew cap
 report_checks -scenes fast -path_delay min -group_path_count 5 -format end >> $::env(FLOW_REPORT)
 # The worst path with its launch and capture clock paths in full, to tell wire from skew
 if {$::clock_tree_built} {
-  report_checks -scenes slow -path_delay max -format full_clock_expanded -fields {cap fanout} -digits 1 \
+  report_checks -path_group clk_core -scenes slow -path_delay max -format full_clock_expanded -fields {cap fanout} \
+    -digits 1 \
     >> $::env(FLOW_REPORT)
 }
 puts "timing_report: written to $::env(FLOW_REPORT)"

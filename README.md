@@ -19,7 +19,9 @@ from a clean flow folder through placement, the clock tree and global routing wi
 routing finished a first pass with 32,797 violations, most of them M2 end-of-line keep-outs at the cells' pins,
 and was stopped in its second pass.
 With global-route parasitics its timing reads -271.0 ps setup and -184.7 ps hold, because long nets of the gated
-lane clocks carry far more wire than the tree's estimate (runs/r08_first_routed_pass.rst). No GDS, hand-off view or
+lane clocks carry far more wire than the tree's estimate (runs/r08_first_routed_pass.rst). Run r09 (flow of commit
+`5ce9f5b`) hangs each clock buffer on the nearest driver of the level above: after the tree setup -5.3 ps and hold
+-1.2 ps, but with global-route parasitics still -254.1 ps setup and -126.2 ps hold (runs/r09_clock_reparent.rst). No GDS, hand-off view or
 whole sign-off run exists yet. Every figure below names the run or check that produced it; bench, coverage and
 mutant figures come from the RTL of `eafd60a`.
 
@@ -83,7 +85,9 @@ Open:
   40.7 ps window around the mean, and some upper tree buffers stand up to 148 um from their sinks: lane 0's
   gated clock has a level-3 net whose driver is 70 um from its leaf buffers, and with global-route parasitics that
   net alone makes the -271.0 ps setup and -184.7 ps hold. The tree needs a structure of its own: each buffer hung
-  on the nearest driver of the level above, a trunk per region, and the estimate output's leaves moved early.
+  on the nearest driver of the level above (run r09: global-route setup -254.1 ps, hold -126.2 ps, so only part of
+  the gap), a trunk per region, clock nets estimated during the tree stage as they will route, and the estimate
+  output's leaves moved early.
 - Detailed routing: r08's first pass left 32,797 violations (r04: 39,486), 10,104 of them M2 end-of-line keep-outs
   at cell pins although global routing left M2 half free. The first pass takes 82 minutes and 41.5 GB on 6
   threads and the second about 90, so the run was stopped; routing waits for timing that is nearly met at global
