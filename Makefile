@@ -6,7 +6,7 @@ CONFIG := signoff/hanoi_chest.toml
 JOBS ?= 8
 PYTHON ?= python3
 
-.PHONY: help ci bench mutants model-test cases cases-check tables-check bench-lanes early supply_check picture \
+.PHONY: help ci bench mutants model-test cases cases-check tables-check bench-lanes early supply_check picture routed-picture \
         four-state netlist-latency clock_report signoff
 
 help:
@@ -22,6 +22,7 @@ help:
 	@echo "make netlist-latency  RTL against the netlist of NETLIST_DB, cycle by cycle"
 	@echo "make scan-shift   shift simulation through every chain of SCAN_DB"
 	@echo "make signoff      the flow to GDS and the views, the whole sign-off run and the own scripts"
+	@echo "make routed-picture  runs/layout_routed.png from the final GDS"
 
 # checks of every landing
 ci: tables-check cases-check model-test
@@ -44,6 +45,13 @@ picture:
 	mkdir -p build/picture
 	$(FLOW_PYTHON) scripts/flow/dump_placement.py $(FLOW_CHECK_DB) build/picture/placement.txt
 	klayout -zz -r scripts/layout_picture.py -rd placement=build/picture/placement.txt -rd picture=runs/layout.png
+
+# routed layout picture, from the final GDS and database
+routed-picture:
+	mkdir -p build/picture
+	$(FLOW_PYTHON) scripts/flow/dump_placement.py $(FLOW_RESULTS)/6_final.odb build/picture/final_placement.txt
+	klayout -zz -r scripts/routed_picture.py -rd gds=$(FLOW_RESULTS)/6_final.gds \
+	  -rd placement=build/picture/final_placement.txt -rd picture=runs/layout_routed.png
 
 # function checks
 bench:

@@ -57,7 +57,8 @@ run are placement and routing runs that the run records will hold.
        estimate buffers stand back to back with window 3, with ``estimate_output`` between them and the east edge.
      - Pin sides and heights in the floorplan check (every placement run), and global routing of runs r04 and r08:
        no overflow on any layer (r04: M2 at 43% and M4 at 38% of their resources; r08, with half of M2 and 35% of
-       M3 kept from the global router: M2 at 49% and M4 at 45%)
+       M3 kept from the global router: M2 at 49% and M4 at 45%); run r10's detailed routing left six violations,
+       none at a block pin (signoff ``routing``)
    * - R6
      - The south row did not fit. A lane pair with two window controls (about 2,540 um2) needs 36 to 43 um between
        84 um macros, and with a 62 um west section the row came to 254 to 269 um.
@@ -65,7 +66,8 @@ run are placement and routing runs that the run records will hold.
      - The west column is 35 um and each lane zone 40 um, and two pairs of macros stand back to back. The row sums to
        250 um.
      - Every placement run from r03 to r07 placed the row at 54 to 55% utilization in the designed core, with no
-       illegal cell; the density map itself is not yet judged
+       illegal cell; run r10's routed database passes signoff's ``placement`` check (legal, taps within 12.4 um);
+       the density map itself is not yet judged
    * - R7
      - At FF an SRAM input needs 63 ps of hold with the 10% derate and the uncertainty, against about 36 ps of
        clock-to-output. A macro clock made early at SS keeps only half its skew at FF, and about 838 pins missed hold
@@ -76,7 +78,9 @@ run are placement and routing runs that the run records will hold.
      - Hold report at FF after the clock tree: run r04 stopped at -131.2 ps on scan inputs; run r08 clocks each
        SRAM through a buffer of its own at 333 to 370 ps at SS (target 341 ps, 30 ps ahead of the ungated
        registers) and every SRAM input meets hold at FF, worst +9.4 ps (``clock_report.tcl``, placement
-       parasitics). After routing: not yet run (r08's detailed routing was stopped in its second pass)
+       parasitics). After routing (run r10, extracted, ``clock_report.tcl`` on ``6_final.odb``): SRAM clocks at
+       329 to 374 ps, and hold at FF misses by 3.9 ps at estimate buffer 1 and 3.5 ps at the coefficient bank;
+       open
    * - R8
      - A time-filter stage that first added F0 and F1 (36 bits) and then formed a 53-bit product needed about 826 ps
        against 813.8 ps.
@@ -85,7 +89,9 @@ run are placement and routing runs that the run records will hold.
        carry-save row), so they deliver G and D and the time filter is two plain products.
      - Worst slack per pipeline stage in every placement run (r07: every lane stage meets, worst +28.6 ps at
        stage 5), the lane latency assertion in
-       ``filter_lane``, and every bit-exact run
+       ``filter_lane``, and every bit-exact run; after routing (run r10, extracted) lane stages 5 to 8 miss, worst
+       -215.9 ps at stage 6, through the lanes' gated clock trees rather than the stages' logic
+       (runs/r10_first_full_pass.rst); open
    * - R9
      - Both groups' coefficient words must change on one edge, but the single-port bank returns one word a cycle.
        Either a tap of the last pass was lost or a bubble cost 12.5% (117,936 cycles for 273 PRBs).

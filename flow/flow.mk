@@ -9,6 +9,8 @@ FLOW_CHECKS := $(FLOW_WORK)/checks
 FLOW_TESTS := $(FLOW_WORK)/tests
 FLOW_CASES := $(FLOW_ROOT)/tests/cases/flow
 FLOW_THREADS := 8
+# Detailed routing passes; 64 is the router's own limit. A run with fewer records its count with its violations.
+FLOW_ROUTE_PASSES ?= 64
 
 # The platform overwrites DONT_USE_CELLS, so it goes on the command line.
 # DFFHQx4 and DFFLQx4 have no scan twin; the scan flip-flops stay free for sizing.
@@ -54,6 +56,10 @@ $(FLOW_STAMPS)/cts: FORCE
 
 $(FLOW_STAMPS)/grt: FORCE
 	@$(FLOW_STAMP) $@ $(FLOW_ROOT)/flow/global_route.tcl
+
+$(FLOW_STAMPS)/route: FORCE
+	@mkdir -p $(FLOW_WORK) && echo "DETAILED_ROUTE_END_ITERATION=$(FLOW_ROUTE_PASSES)" > $(FLOW_WORK)/route_settings.txt
+	@$(FLOW_STAMP) $@ $(FLOW_WORK)/route_settings.txt
 
 $(FLOW_STAMPS)/final: FORCE
 	@$(FLOW_STAMP) $@ $(FLOW_ROOT)/flow/layer_rc.tcl
@@ -120,14 +126,15 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/grt
 # Detailed routing and filler cells
 route: $(FLOW_RESULTS)/5_route.odb
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
-	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/route
+	$(FLOW_ORFS) DETAILED_ROUTE_END_ITERATION=$(FLOW_ROUTE_PASSES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Metal fill, final database, netlist, extraction and report
 final: $(FLOW_RESULTS)/6_final.odb
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final
 	$(FLOW_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	FLOW_DB=$@ FLOW_REPORT=$(FLOW_CHECKS)/final_timing.txt $(FLOW_TIMING)
 
 # Stream out, the SRAMs as empty cells
 gds: $(FLOW_RESULTS)/6_final.gds

@@ -120,6 +120,50 @@ count (buffers and ties included) and the placed instance count (taps and repair
      - 0 at global routing
      - not routed
      - 312.4 x 156.3
+   * - r10
+     - ``eafd60a``
+     - GDS and the whole sign-off run (r09's global routing, 4 detailed routing passes)
+     - 123,018
+     - 57% of the core after routing (28,013 um2)
+     - -220.8 extracted
+     - -22.1 extracted
+     - -125.4 extracted
+     - 0 at global routing
+     - 6 after the router (2 shorts to VDD)
+     - 312.4 x 156.3
+   * - r11
+     - ``eafd60a``
+     - global routing (r08's placement, CTS_BUF_DISTANCE 50)
+     - 123,018
+     - not measured
+     - 0.0 after the tree (-216.5 at global routing)
+     - 0.0 (-27.4 at global routing)
+     - +2.8 after the tree (-125.6 at global routing)
+     - 0 at global routing
+     - not routed
+     - 312.4 x 156.3
+   * - r12
+     - ``eafd60a``
+     - global routing (r11's tree, M5 to M7 adjustment 0.1)
+     - 123,018
+     - not measured
+     - -60.8 at global routing
+     - -4.3 at global routing
+     - -45.7 at global routing
+     - 0 at global routing
+     - not routed
+     - 312.4 x 156.3
+   * - r13
+     - ``eafd60a``
+     - global routing (r09's tree, M5 to M7 adjustment 0.1)
+     - 123,018
+     - 57.4% of the core after the tree
+     - -44.1 at global routing
+     - -4.1 at global routing
+     - -38.4 at global routing
+     - 0 at global routing
+     - not routed
+     - 312.4 x 156.3
 
 Hold figures before the tree are those of the SRAM inputs, which the clock tree stage repairs. Runs r01 and r02 were made with the flow
 scripts of commit ``da30cc8`` in their working state of the time; r03 with that commit's scripts.

@@ -1,13 +1,21 @@
 # Worst setup slack per lane pipeline stage
 
-# Load the design at both corners with placement parasitics
+# Load the design at both corners, with the extracted parasitics where a SPEF of the same name lies beside the
+# database (the final stage), else with placement parasitics
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(FLOW_DB)
 set ::clock_tree_built [expr {[string index [file tail $::env(FLOW_DB)] 0] >= 4}]
 read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set spef [file rootname $::env(FLOW_DB)].spef
+if {[file exists $spef]} {
+  read_spef $spef
+  set parasitics extracted
+} else {
+  estimate_parasitics -placement
+  set parasitics placement
+}
 
 # Group the flip-flops by stage: pilot_window stage0 and stage2, filter_lane stage3 to stage11, the ramp loop
 set groups [dict create]
@@ -54,6 +62,7 @@ foreach group $expected {
     lappend missing $group
   }
 }
+puts $report "parasitics: $parasitics"
 close $report
 
 set table [open $::env(FLOW_REPORT)]
@@ -63,4 +72,4 @@ if {[llength $missing] > 0} {
   puts "stage_slack: FAIL, no timed register in: [join $missing {, }]"
   exit 1
 }
-puts "stage_slack: table written to $::env(FLOW_REPORT)"
+puts "stage_slack: table written to $::env(FLOW_REPORT), $parasitics parasitics"
