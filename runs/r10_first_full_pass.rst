@@ -124,3 +124,13 @@ Own scripts on ``6_final.odb``
 
 A repair stage that reran the detailed router on ``5_2_route.odb`` to clear the six violations went into a full
 first pass (17.8 GB three minutes into it, like a fresh route) and was stopped; it is not part of the flow.
+
+RTL check with the registers that synthesis left out
+----------------------------------------------------
+
+The rtl check named 14 RTL registers without a partner in the netlist and seven registers fed by them whose next
+states differed. They are registers that synthesis replaced by the constant they always load or merged with an
+equal register (``slot_last_subcarrier[1:0]`` always loads 2'b11, since the slot's last subcarrier is twelve times
+the PRB count less one). With them listed under ``[[retimed]]`` in ``signoff/hanoi_chest.toml``, ``signoff run
+--only rtl --out build/signoff/rtl`` on the same netlist passed all its items in 953 s (its only failure was the
+pending row, now removed); 24 of 53,646 compare points rest on 20,000 random cycles instead of a proof.

@@ -47,6 +47,20 @@ what = "unread_input"
 names = ["slot_data[37]", "slot_data[38]", "slot_data[39]", "slot_data[40]", "slot_data[41]", "slot_data[42]", "slot_data[43]", "slot_data[44]", "slot_data[45]", "slot_data[46]", "slot_data[47]", "slot_data[48]", "slot_data[49]", "slot_data[50]", "slot_data[51]", "slot_data[52]", "slot_data[53]", "slot_data[54]", "slot_data[55]", "slot_data[56]", "slot_data[57]", "slot_data[58]", "slot_data[59]", "slot_data[60]", "slot_data[61]", "slot_data[62]", "slot_data[63]"]
 reason = "descriptor bits 63:37 are reserved (specification, The slot descriptor) and intake ignores them"
 
+# RTL registers that synthesis left out
+# The netlist of run r10 has no register of these names, and the RTL check could not match seven registers that
+# they feed. Synthesis replaced or merged them: slot_last_subcarrier[1:0], for one, always loads 2'b11, since the
+# slot's last subcarrier is twelve times the PRB count less one. equiv and gatesim pass on the same netlist.
+[[retimed]]
+registers = ["u_coef_path.second_address[4]", "time_fetch_address[6]", "time_fetch_address[5]",
+             "u_lane_sequencer.slot_last_subcarrier[1]", "u_lane_sequencer.slot_last_subcarrier[0]",
+             "u_offset_unit.imaginary_sum[1]", "u_offset_unit.imaginary_sum[0]",
+             "u_offset_unit.real_sum[1]", "u_offset_unit.real_sum[0]",
+             "u_estimate_output.gen_stream[1].rotate1_partial[98]", "u_estimate_output.gen_stream[1].rotate1_partial[32]",
+             "u_estimate_output.gen_stream[0].rotate1_partial[131]", "u_estimate_output.gen_stream[0].rotate1_partial[98]",
+             "u_estimate_output.gen_stream[0].rotate1_partial[32]"]
+reason = "synthesis replaced these registers by the constant they always load or merged them with an equal register; what they feed is compared on random runs"
+
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"

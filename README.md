@@ -26,8 +26,8 @@ streamed to GDS, written out as hand-off views and judged by the whole `signoff 
 `runs/signoff.csv` (runs/r10_first_full_pass.rst). It was routed with its timing far from met, so that every
 class of sign-off miss is known: setup -220.8 ps and hold -129.4 ps after extraction, 136 port registers outside
 the clock window, six routing violations (two shorts to VDD, which LVS finds too), M8 and V8 spacing in the power
-grid, slew on the scan enable nets, 3.05% VSS drop, and seven registers that the RTL check cannot match after
-synthesis merged 14 others. Runs r11 to r13 found why global routing lost 250 ps against the clock tree stage:
+grid, slew on the scan enable nets and 3.05% VSS drop. The RTL check, which first could not match seven registers
+after synthesis had left out 14 others, passes with those 14 listed under `[[retimed]]`. Runs r11 to r13 found why global routing lost 250 ps against the clock tree stage:
 the SRAM abstracts block M1 to M4, and the upper layers' adjustment left six horizontal tracks over the macros,
 so clock and read-data nets were sent round them. With M5 to M7 at 0.1 (`flow/global_route.tcl`, commit after
 r10), r09's tree reads -44.1 ps setup and -38.4 ps hold at global routing (r13), which is the next run to route
@@ -91,7 +91,9 @@ Closed, with the run that shows it:
 - The whole `signoff run` of both modes on run r10's routed database, GDS and netlists, recorded in
   `runs/signoff.csv` (verdict below). Passing there: lock, design, bench, coverage, mutants, size, gatesim (the
   synthesized and the final netlist), equiv, structure, crossings, placement, macros, grid, antenna, power,
-  corners, parasitics, sdc, constrained, exceptions and goals. Excerpts in runs/r10_first_full_pass.rst.
+  corners, parasitics, sdc, constrained, exceptions and goals; `--only rtl` passes as well with the 14 RTL
+  registers that synthesis left out listed under `[[retimed]]` in `signoff/hanoi_chest.toml`. Excerpts in
+  runs/r10_first_full_pass.rst.
 - Own scripts on the routed database of run r10 (`make signoff` runs them after the sign-off command): scan shift
   through all 17 chains, the four-state reset simulation, the netlist latency simulation (lane latency and the
   pass-through's two cycles, cycle-exact against the RTL), chain fanout, SLVT share, stage slack on extracted
@@ -103,7 +105,7 @@ Closed, with the run that shows it:
 Open (every sign-off miss stands in `signoff/pending` with its figure):
 
 - Sign-off verdict of run r10: SIGNOFF FAIL. The checks left open are slack, clocks, electrical, routing, lvs,
-  drc, ir and rtl; the others that failed (gatesim, equiv, structure, crossings, placement, macros, grid,
+  drc and ir (rtl passed on its own run once the registers that synthesis left out were listed); the others that failed (gatesim, equiv, structure, crossings, placement, macros, grid,
   antenna, power, corners, parasitics, record) failed only because their rows of the earlier pending list had
   nothing left to fail under, and those rows are gone.
 - Timing: setup -220.8 ps and hold -129.4 ps after extraction (r10). Most of it came from global routing sending
@@ -118,8 +120,6 @@ Open (every sign-off miss stands in `signoff/pending` with its figure):
   repair stage.
 - Power grid: M8 straps and V8 via arrays break M8.S.1 (178) and V8.S.1-2 (90); VSS drops 3.05%.
 - Scan enable: its port net has 6.5 ns of slew and its 32-load leaf nets about 0.4 ns against 0.32 ns.
-- RTL check: seven registers are unmatched because synthesis removed or merged 14 RTL registers; they are to be
-  kept by name or listed under [[retimed]] with a reason.
 - The design has about 119,000 cells against the plan's 50,000. Each filter lane alone is about 13,500 cells. Two
   lanes would come nearest 50,000 cells but miss the throughput goal, so the lane count stays at four.
 - The signoff bench builds without Verilator's `--assert`, so the RTL's assertions (lane latency, window collisions,
