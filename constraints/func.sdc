@@ -14,10 +14,13 @@ set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Test controls
-# Functional mode never shifts, so the scan enables and clock-gate test enables stay low.
-set_case_analysis 0 [get_ports scan_en]
-# Functional mode resets through the synchronizers, so their test bypass stays off.
-set_case_analysis 0 [get_ports test_mode]
+# Functional mode never shifts, so the scan enables and clock-gate test enables stay low, and it resets through
+# the synchronizers, so their test bypass stays off. The flow leaves both free (flow.sdc), so that the resizer
+# sees the scan enable tree and the shift paths.
+if {![info exists ::hanoi_free_test_controls] || !$::hanoi_free_test_controls} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
 
 # Drivers and loads
 # The hand-off timing views leave the driver out, since a timing model would count it into every arc and the

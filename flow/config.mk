@@ -15,8 +15,10 @@ export VERILOG_FILES = $(addprefix $(HANOI_ROOT)/,$(FLOW_RTL))
 export SYNTH_HDL_FRONTEND = slang
 
 # Constraints
-# ORFS unsets SDC_FILE after synthesis, so the post-tree hook finds the SDC under a name of its own.
-export SDC_FILE = $(HANOI_ROOT)/constraints/func.sdc
+# The flow reads the functional constraints with the test controls free (flow.sdc); ORFS unsets SDC_FILE after
+# synthesis, so the post-tree hook finds it under a name of its own.
+export SDC_FILE = $(HANOI_ROOT)/constraints/flow.sdc
+export HANOI_FLOW_SDC = $(HANOI_ROOT)/constraints/flow.sdc
 export HANOI_SDC = $(HANOI_ROOT)/constraints/func.sdc
 # ABC maps to a delay target without wires. Placed slack ran 80 to 150 ps below ABC's in runs r03 and r04, so the
 # target leaves about 90 ps of the 813.8 ps period for wires.

@@ -39,7 +39,8 @@ FLOW_TIMING = FLOW_REPORT_SDC=$(FLOW_ROOT)/constraints/func.sdc $(FLOW_ORFS) run
 # Each stage is redone when the content of its own inputs changes. Dates would redo every stage after a checkout.
 $(FLOW_STAMPS)/synth: FORCE
 	@$(FLOW_STAMP) $@ $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/synth_keep.tcl $(FLOW_ROOT)/flow/register_names.py \
-	  $(FLOW_ROOT)/flow/register_names.tcl $(FLOW_ROOT)/constraints/func.sdc $(FLOW_ROOT)/design.json \
+	  $(FLOW_ROOT)/flow/register_names.tcl $(FLOW_ROOT)/constraints/func.sdc $(FLOW_ROOT)/constraints/flow.sdc \
+	  $(FLOW_ROOT)/design.json \
 	  $(addprefix $(FLOW_ROOT)/,$(FLOW_DESIGN_FILES))
 
 $(FLOW_STAMPS)/floorplan: FORCE

@@ -37,7 +37,7 @@ foreach entry $::hanoi_macro_clocks {
 # Read the constraints again with the tree built
 # Port budgets count from the mean clock arrival at the registers, which only the built tree gives.
 set ::clock_tree_built 1
-source $::env(HANOI_SDC)
+source $::env(HANOI_FLOW_SDC)
 estimate_parasitics -placement
 
 # Hang each tree buffer on the nearest driver of the level above
@@ -48,7 +48,7 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 
 # Move each SRAM clock to the tree net that clocks it a set time ahead of the registers
 source [file join [file dirname [info script]] macro_clocks.tcl]
-source $::env(HANOI_SDC)
+source $::env(HANOI_FLOW_SDC)
 estimate_parasitics -placement
 
 # Save the tree before repair, for the clock and timing reports

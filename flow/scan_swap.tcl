@@ -78,6 +78,14 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 1
   }
 }
+# Their nets and the port's net too: the flow times scan_en (flow.sdc), and global placement's repair would
+# otherwise try to buffer them in front of the dont_touch buffers (RSZ-3006)
+$scan_enable setDoNotTouch 1
+foreach inst [$block getInsts] {
+  if {[string match scan_enable_* [$inst getName]]} {
+    [[$inst findITerm Y] getNet] setDoNotTouch 1
+  }
+}
 
 # Check that no flip-flop without a scan twin is left
 set plain {}

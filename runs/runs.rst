@@ -164,6 +164,17 @@ count (buffers and ties included) and the placed instance count (taps and repair
      - 0 at global routing
      - not routed
      - 312.4 x 156.3
+   * - r14
+     - ``eafd60a``
+     - placement, then the clock tree (flow reads the test controls free)
+     - 123,018
+     - not measured
+     - -21.2 after placement
+     - -0.31 after placement
+     - -12.1 after placement
+     - not routed
+     - not routed
+     - 312.4 x 156.3
 
 Hold figures before the tree are those of the SRAM inputs, which the clock tree stage repairs. Runs r01 and r02 were made with the flow
 scripts of commit ``da30cc8`` in their working state of the time; r03 with that commit's scripts.

@@ -119,7 +119,9 @@ Open (every sign-off miss stands in `signoff/pending` with its figure):
   the routed database went into a full first pass (17.8 GB three minutes in) and was stopped, so that is no
   repair stage.
 - Power grid: M8 straps and V8 via arrays break M8.S.1 (178) and V8.S.1-2 (90); VSS drops 3.05%.
-- Scan enable: its port net has 6.5 ns of slew and its 32-load leaf nets about 0.4 ns against 0.32 ns.
+- Scan enable: in r10 its port net has 6.5 ns of slew and its 32-load leaf nets about 0.4 ns against 0.32 ns. The
+  flow now reads the test controls free (`constraints/flow.sdc`), and run r14's placement has 17 slew violations
+  at SS instead of 2,320 (runs/r14_free_test_controls.rst); r14 is not yet routed.
 - The design has about 119,000 cells against the plan's 50,000. Each filter lane alone is about 13,500 cells. Two
   lanes would come nearest 50,000 cells but miss the throughput goal, so the lane count stays at four.
 - The signoff bench builds without Verilator's `--assert`, so the RTL's assertions (lane latency, window collisions,
@@ -177,7 +179,7 @@ both modes.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | self-checking testbench, four-state and netlist benches, cell models for simulation |
 | `model/` | bit-exact Python reference model and the generator of `tests/cases` |
-| `constraints/` | SDC of the `func` and `shift` modes |
+| `constraints/` | SDC of the `func` and `shift` modes, and the flow's (`flow.sdc`: `func` with the test controls free) |
 | `flow/` | ORFS configuration, synthesis, floorplan, power grid, scan, clock tree and view scripts |
 | `scripts/` | own checks, simulations and generators |
 | `signoff/` | sign-off configuration, locked limits and open items |
