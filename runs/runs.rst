@@ -166,13 +166,13 @@ count (buffers and ties included) and the placed instance count (taps and repair
      - 312.4 x 156.3
    * - r14
      - ``eafd60a``
-     - placement, then the clock tree (flow reads the test controls free)
+     - global routing (flow reads the test controls free)
      - 123,018
-     - not measured
-     - -21.2 after placement
-     - -0.31 after placement
-     - -12.1 after placement
-     - not routed
+     - 57.7% of the core after the tree
+     - -21.2 after placement, -27.7 after the tree (-142.5 at global routing)
+     - -0.31 after placement (-11.1 at global routing)
+     - -4.5 after the tree (-35.5 at global routing)
+     - 0 at global routing
      - not routed
      - 312.4 x 156.3
 

@@ -121,7 +121,9 @@ Open (every sign-off miss stands in `signoff/pending` with its figure):
 - Power grid: M8 straps and V8 via arrays break M8.S.1 (178) and V8.S.1-2 (90); VSS drops 3.05%.
 - Scan enable: in r10 its port net has 6.5 ns of slew and its 32-load leaf nets about 0.4 ns against 0.32 ns. The
   flow now reads the test controls free (`constraints/flow.sdc`), and run r14's placement has 17 slew violations
-  at SS instead of 2,320 (runs/r14_free_test_controls.rst); r14 is not yet routed.
+  at SS instead of 2,320 (runs/r14_free_test_controls.rst). Its tree, though, spread the register arrivals to
+  654 ps, and r14 reads -142.5 ps setup and -35.5 ps hold at global routing (r13: -44.1 and -38.4 ps on r09's
+  tree); it is not routed.
 - The design has about 119,000 cells against the plan's 50,000. Each filter lane alone is about 13,500 cells. Two
   lanes would come nearest 50,000 cells but miss the throughput goal, so the lane count stays at four.
 - The signoff bench builds without Verilator's `--assert`, so the RTL's assertions (lane latency, window collisions,
