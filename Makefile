@@ -8,12 +8,13 @@ PYTHON ?= python3
 
 .PHONY: help ci bench mutants model-test cases cases-check tables-check bench-lanes early supply_check picture routed-picture \
         four-state netlist-latency clock_report signoff
+.PHONY: ci-signoff ci-assertions ci-place ci-supply ci-flow-checks ci-flow-tests ci-early
 
 help:
 	@echo "make ci           checks that CI runs on every landing"
 	@echo "make bench        lock, design and bench checks of signoff on the RTL"
 	@echo "make mutants      the bench against drawn mutants"
-	@echo "make bench-lanes  the bench with RTL assertions on the 2-, 4- and 6-lane builds"
+	@echo "make bench-lanes  the bench with RTL assertions on the 2-, 4- and 6-lane builds, and its bad inputs"
 	@echo "make model-test   the reference model's own tests"
 	@echo "make cases        regenerate tests/cases from the reference model"
 	@echo "make synth | floorplan | global_place | place | cts | grt | route | final | gds | views"
@@ -25,12 +26,39 @@ help:
 	@echo "make routed-picture  runs/layout_routed.png from the final GDS"
 
 # checks of every landing
+# The RTL checks and the flow share no file, so they run side by side once the generated files are checked. Each part
+# labels its lines and reports its time. Every flow step runs its own make with -j1, because ORFS makes the stages
+# named on one command line in order only when it runs serially. --keep-going lets every part report before CI fails.
+CI_DB = $(FLOW_RESULTS)/3_3_place_gp.odb
+CI_START = set -o pipefail; start=$$SECONDS;
+CI_END = 2>&1 | sed -u 's/^/$@: /' && echo "$@: passed in $$((SECONDS - start)) s"
+
 ci: tables-check cases-check model-test
-	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
-	$(MAKE) global_place
-	$(MAKE) supply_check flow_checks flow_tests FLOW_CHECK_DB=$(FLOW_RESULTS)/3_3_place_gp.odb
-	$(MAKE) early EARLY_DB=$(FLOW_RESULTS)/3_3_place_gp.odb
+	$(MAKE) --no-print-directory --keep-going -j 8 ci-signoff ci-assertions ci-supply ci-flow-checks ci-flow-tests ci-early
 	@echo "ci: every check passed"
+
+ci-signoff:
+	$(CI_START) signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci $(CI_END)
+
+ci-assertions:
+	$(CI_START) scripts/bench_lanes.sh --bad-cases --jobs $(JOBS) $(CI_END)
+
+ci-place:
+	$(CI_START) $(MAKE) --no-print-directory -j1 global_place $(CI_END)
+
+ci-supply: ci-place
+	$(CI_START) $(MAKE) --no-print-directory -j1 supply_check FLOW_CHECK_DB=$(CI_DB) $(CI_END)
+
+# Give the stage slack check a work folder of its own, so that it shares no log with the bad inputs
+ci-flow-checks: ci-place
+	$(CI_START) $(MAKE) --no-print-directory -j1 flow_checks FLOW_CHECK_DB=$(CI_DB) \
+	  FLOW_TESTS=$(FLOW_WORK)/ci_checks $(CI_END)
+
+ci-flow-tests: ci-place
+	$(CI_START) $(MAKE) --no-print-directory -j1 flow_tests FLOW_CHECK_DB=$(CI_DB) $(CI_END)
+
+ci-early: ci-place
+	$(CI_START) $(MAKE) --no-print-directory -j1 early EARLY_DB=$(CI_DB) $(CI_END)
 
 # constraints and taps on a placed database
 EARLY_DB ?= $(FLOW_RESULTS)/3_place.odb
@@ -61,7 +89,7 @@ mutants:
 	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/mutants
 
 bench-lanes:
-	scripts/bench_lanes.sh
+	scripts/bench_lanes.sh --bad-cases --jobs $(JOBS)
 
 model-test:
 	$(PYTHON) model/test_model.py

@@ -71,7 +71,8 @@
       "+test=core_reset +seed=5",
       "+test=ring_reset",
       "+test=intake_rate",
-      "+test=pass_through +seed=7"
+      "+test=pass_through +seed=7",
+      "+test=settings_full"
     ]
   },
   "spec": "doc/plan.rst",

@@ -141,7 +141,9 @@ run are placement and routing runs that the run records will hold.
      - high
      - ``offset_tracker`` keeps the current offsets and classes in registers per point, and an entry copies them only
        when a slot allocates it.
-     - ``back_to_back``, bit-exact, with settings that change while an earlier slot is in the lanes
+     - ``back_to_back``, bit-exact, with settings that change while an earlier slot is in the lanes; and
+       ``settings_full``, in which the third slot's tracker update lands while all three entries are full, the fourth
+       descriptor waits, and all four slots come out bit-exact
    * - C3
      - Estimates left without the phase ramp that the offset unit had removed, while the data REs on the bus still
        carry it, so the equalizer would apply them with a phase error that grows across the band.

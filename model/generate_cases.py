@@ -30,6 +30,10 @@ FLAG_CORE_RESET = 1
 FLAG_RING_RESET = 2
 FLAG_CUT_BEFORE = 4
 FLAG_AFTER_ACCEPT = 8
+FLAG_HOLD_OUTPUT = 16
+
+# A held segment fills every entry of the settings queue
+SETTINGS_ENTRIES = 3
 
 # Ring bytes sent after acceptance must land while the slot still runs, so that slot needs this many PRBs
 AFTER_ACCEPT_MINIMUM_PRB = 24
@@ -164,12 +168,27 @@ def check_after_accept(segment, previous):
         raise ModelError("a register write could race the configuration snapshot of the slot in flight")
 
 
+def check_held_output(segment, following):
+    if len(segment.slots) != SETTINGS_ENTRIES:
+        raise ModelError(f"a held segment needs {SETTINGS_ENTRIES} slots to fill the settings queue")
+    if not segment.reads or segment.reads[0] != 0x03:
+        raise ModelError("a held segment's first read must be slot_count, which the bench polls")
+    if following is None or not following.slots:
+        raise ModelError("a held segment needs a next segment whose descriptor waits during the hold")
+    if hop_zero_register_writes(following.ring):
+        raise ModelError("the next segment's register writes would land before the held segment's reads")
+
+
 def play_case(segments, model, trace_segment=None, trace_slot=None):
     results = []
     held_status = None
     for index, segment in enumerate(segments):
         tracing = index == trace_segment
         following = segments[index + 1].flags if index + 1 < len(segments) else 0
+
+        # Check a held segment and the one after it
+        if segment.flags & FLAG_HOLD_OUTPUT:
+            check_held_output(segment, segments[index + 1] if index + 1 < len(segments) else None)
 
         # Apply the resets
         if segment.flags & FLAG_CORE_RESET:
@@ -397,6 +416,32 @@ def build_ring_reset():
     return builder.segments
 
 
+def build_settings_full():
+    builder = CaseBuilder(seed=707, links=two_links(7), first_slot=6)
+
+    # Fill the three settings entries with the output held
+    # The first slot cannot end while est_ready is low, so the third slot's tracker update lands with every entry
+    # taken, and the fourth descriptor must wait for the first slot's est_last.
+    builder.segment(FLAG_HOLD_OUTPUT)
+    builder.program_point(0, n_id=2718, n_scid=0, timing_error=45e-9, frequency_error=70.0, ds_class=3)
+    builder.program_point(1, n_id=31415, n_scid=1, timing_error=-35e-9, frequency_error=-60.0, doppler_class=2)
+    builder.write(0x22, 0x00000010)
+    builder.program_table(0)
+    builder.program_table(1)
+    builder.slot(1, table=0, group_points=(0, 1), profiles=[SHORT_URBAN, HIGH_SPEED], snr_db=24, start_prb=40)
+    builder.slot(3, table=1, group_points=(1, 0), profiles=[SHORT_URBAN, HIGH_SPEED], snr_db=24,
+                 symbols=(3, 10), start_prb=90)
+    builder.slot(2, table=0, group_points=(0, 1), profiles=[LONG_URBAN, HIGH_SPEED], snr_db=24,
+                 symbols=(2, 7), start_prb=150)
+    builder.reads([0x03] + TRACKED_READS + [0x02])
+
+    # Offer the next slot during the hold
+    builder.segment()
+    builder.slot(4, table=1, group_points=(1, 0), profiles=[LONG_URBAN, PEDESTRIAN], snr_db=24, start_prb=10)
+    builder.reads(STATUS_READS + TRACKED_READS)
+    return builder.segments
+
+
 CASES = {
     "workload": build_workload,
     "back_to_back": build_back_to_back,
@@ -404,6 +449,7 @@ CASES = {
     "absent_point": build_absent_point,
     "core_reset": build_core_reset,
     "ring_reset": build_ring_reset,
+    "settings_full": build_settings_full,
 }
 
 
@@ -442,6 +488,18 @@ def check_class_changes(results):
         raise ModelError(f"back-to-back slots saw too few class settings: {sorted(classes)}")
 
 
+def check_held_update(segments, results):
+    for index, segment in enumerate(segments):
+        if not segment.flags & FLAG_HOLD_OUTPUT:
+            continue
+        following = results[index + 1].slots[0].entry
+        for number, slot in enumerate(results[index].slots):
+            entry = slot.entry
+            if entry.timing == following.timing or entry.symbol_phase == following.symbol_phase:
+                raise ModelError(f"segment {index} slot {number} has the offsets of the slot after the update, "
+                                 "so a settings entry overwritten by the update would go unseen")
+
+
 def main(names):
     for name in names or CASES:
         started = time.time()
@@ -449,6 +507,7 @@ def main(names):
         results = play_case(segments, HanoiChest())
         if name == "back_to_back":
             check_class_changes(results)
+        check_held_update(segments, results)
         write_case(name, segments, results)
         beats = sum(len(result.beats) for result in results)
         print(f"{name}: {len(segments)} segments, {beats} beats, {time.time() - started:.1f} s")

@@ -87,3 +87,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_slot_cycles"
 max = 110000
+
+# Outline at RTL freeze: 2:1, 54% starting utilization of the frozen netlist (core about 312 x 156 um, die about 317 x 161 um)
+[[goal]]
+figure = "die_area_um2"
+max = 51000

@@ -13,6 +13,9 @@ module hanoi_chest_tb;
   localparam int RATE_PILOTS = 960;
   localparam int RATE_IDLE_FIRST = 1536;
   localparam int RATE_MINIMUM_PERMILLE = 950;
+  localparam int SETTINGS_ENTRIES = 3;
+  localparam int HOLD_UPDATE_CYCLES = 20000;
+  localparam int HOLD_AFTER_READS_CYCLES = 1000;
 
   // Ports
   logic clk_core = 1'b0;
@@ -183,6 +186,10 @@ module hanoi_chest_tb;
   int held_beats = 0;
   int ring_resets_in_packet = 0;
   int ring_resets_in_slot = 0;
+  int slots_accepted = 0;
+  int slots_finished = 0;
+  int held_segments = 0;
+  logic [31:0] poll_value = 32'd0;
   longint first_slot_cycle = -1;
   longint first_last_cycle = -1;
   longint rate_start_cycle = -1;
@@ -296,13 +303,22 @@ module hanoi_chest_tb;
         $display("ERROR %s: the cut segment has too few pilots to cut", name);
         return 1'b0;
       end
+      if (segment_flags[segment][4]
+          && (read_count[segment] == 0 || read_lines[read_base[segment]][39:32] != 8'h03)) begin
+        $display("ERROR %s: a held segment's first read must be slot_count", name);
+        return 1'b0;
+      end
       $display("segment %0d: %0d ring lines, %0d slots, %0d pilots, %0d beats, %0d reads, %0d ring out lines, flags %b",
                segment, ring_count[segment], slot_count[segment], pilot_count[segment], estimate_count[segment],
-               read_count[segment], ringout_count[segment], segment_flags[segment][3:0]);
+               read_count[segment], ringout_count[segment], segment_flags[segment][4:0]);
       segment_count = segment + 1;
     end
     if (segment_count == 0) begin
       $display("ERROR no vectors in %s", folder);
+      return 1'b0;
+    end
+    if (segment_flags[segment_count - 1][4]) begin
+      $display("ERROR %s: a held segment needs a next segment whose descriptor waits", folder);
       return 1'b0;
     end
     return 1'b1;
@@ -471,6 +487,13 @@ module hanoi_chest_tb;
     previous_beat = beat;
     if (est_valid && !est_ready) held_beats++;
 
+    // Count the slots in flight; a core reset ends all of them
+    if (!rst_core_n) begin
+      slots_finished = slots_accepted;
+    end else if (est_valid && est_ready && est_last) begin
+      slots_finished++;
+    end
+
     // Compare each beat with the expected list, once the first reset has acted
     if (core_reset_acted && est_valid && est_ready) begin
       last_activity_cycle = core_cycle;
@@ -566,6 +589,8 @@ module hanoi_chest_tb;
           if (read_bad) begin
             report_error($sformatf("register read of address %02h at core cycle %0d: expected %08h got %08h",
                                    ring_expect_read[7:0], core_cycle, read_expected, read_got));
+          end else if (ring_expect_read >= 256) begin
+            poll_value = read_got;
           end else begin
             reads_checked++;
           end
@@ -669,6 +694,20 @@ module hanoi_chest_tb;
       ring_present({1'b1, filler}, 1'b1, {1'b1, expected[31 - 8 * index -: 8]}, -1, -1, address, 1'b0);
     end
     ring_idle(2);
+  endtask
+
+  // Read one register without an expected value
+  // The address is passed on as 256 + address, which tells the ring check to keep the value instead of comparing it.
+  task automatic ring_poll(input logic [7:0] address, output logic [31:0] value);
+    logic [7:0] filler;
+    ring_present({1'b1, 8'h00}, 1'b0, 9'h000, -1, -1, 256 + address, 1'b0);
+    ring_present({1'b1, address}, 1'b0, 9'h000, -1, -1, 256 + address, 1'b0);
+    for (int index = 0; index < 4; index++) begin
+      filler = 8'(advance(random_ring));
+      ring_present({1'b1, filler}, 1'b0, 9'h000, -1, -1, 256 + address, 1'b0);
+    end
+    ring_idle(2);
+    value = poll_value;
   endtask
 
   // Write one register with a hop-0 write packet
@@ -782,6 +821,11 @@ module hanoi_chest_tb;
             break;
           end
           if (slot_ready) begin
+            if (slots_accepted - slots_finished >= SETTINGS_ENTRIES) begin
+              report_error($sformatf("segment %0d slot %0d taken at core cycle %0d with %0d slots in flight",
+                                     segment, index, core_cycle, slots_accepted - slots_finished));
+            end
+            slots_accepted++;
             taken = 1'b1;
             slots_taken[segment]++;
             last_activity_cycle = core_cycle;
@@ -848,7 +892,6 @@ module hanoi_chest_tb;
 
   // Beat completion and register reads of each segment
   initial begin : segment_checker
-    logic [39:0] read;
     wait (case_loaded);
     for (int segment = 0; segment < segment_count; segment++) begin
       wait (checks_go[segment]);
@@ -857,19 +900,88 @@ module hanoi_chest_tb;
              slots_done[segment] && pilots_done[segment]));
       if (!segment_cut[segment]) begin
         $display("segment %0d: all %0d beats checked by core cycle %0d", segment, estimate_count[segment], core_cycle);
-        if (read_count[segment] > 0) begin
+        if (read_count[segment] > 0 && !segment_flags[segment][4]) begin
           ring_step(RING_WAIT_CYCLES);
-          ring_acquire();
-          for (int index = 0; index < read_count[segment]; index++) begin
-            read = read_lines[read_base[segment] + index];
-            ring_read(read[39:32], read[31:0]);
-          end
-          ring_release();
+          read_segment_registers(segment);
           ring_step(2);
           $display("segment %0d: %0d register reads done", segment, read_count[segment]);
         end
       end
       segment_done[segment] = 1'b1;
+    end
+  end
+
+  // Read a segment's registers and compare them with its read list
+  task automatic read_segment_registers(input int segment);
+    logic [39:0] read;
+    ring_acquire();
+    for (int index = 0; index < read_count[segment]; index++) begin
+      read = read_lines[read_base[segment] + index];
+      ring_read(read[39:32], read[31:0]);
+    end
+    ring_release();
+  endtask
+
+  // Hold the output over the last tracker update of a segment
+  // The segment's first slot cannot end while est_ready is low, so once slot_count shows the last slot's status
+  // update, that slot's tracker update has landed with every settings entry taken.
+  task automatic hold_over_update(input int segment);
+    logic [31:0] expected_count;
+    logic [31:0] count;
+    longint started;
+    int polls;
+    expected_count = read_lines[read_base[segment]][31:0];
+    wait (pilots_done[segment]);
+    started = core_cycle;
+    $display("segment %0d: every pilot taken by core cycle %0d with the output held, polling slot_count for %0d",
+             segment, core_cycle, expected_count);
+
+    // Poll slot_count
+    polls = 0;
+    count = ~expected_count;
+    while (count != expected_count && core_cycle - started < HOLD_UPDATE_CYCLES) begin
+      ring_acquire();
+      ring_poll(8'h03, count);
+      ring_release();
+      polls++;
+    end
+    $display("segment %0d: slot_count %0d after %0d polls at core cycle %0d, %0d slots in flight, est_valid %0d",
+             segment, count, polls, core_cycle, slots_accepted - slots_finished, est_valid);
+    if (count != expected_count) begin
+      report_error($sformatf("segment %0d: slot_count is %0d, %0d expected, %0d core cycles after the last pilot",
+                             segment, count, expected_count, core_cycle - started));
+    end
+    if (slots_accepted - slots_finished != SETTINGS_ENTRIES) begin
+      report_error($sformatf("segment %0d: the tracker update landed with %0d slots in flight, %0d expected",
+                             segment, slots_accepted - slots_finished, SETTINGS_ENTRIES));
+    end
+
+    // Read the segment's registers, still held
+    read_segment_registers(segment);
+    $display("segment %0d: %0d register reads done with the output held", segment, read_count[segment]);
+
+    // Keep the next descriptor waiting a while longer
+    core_step(HOLD_AFTER_READS_CYCLES);
+    if (slots_taken[segment + 1] != 0) begin
+      report_error($sformatf("segment %0d: a descriptor was taken with all %0d settings entries full",
+                             segment + 1, SETTINGS_ENTRIES));
+    end else if (!slot_valid) begin
+      report_error($sformatf("segment %0d: its descriptor was not offered during the hold", segment + 1));
+    end
+    held_segments++;
+    hold_output = 1'b0;
+    $display("segment %0d: est_ready released at core cycle %0d, the next descriptor still waiting",
+             segment, core_cycle);
+  endtask
+
+  // Held segments
+  initial begin : output_holder
+    wait (case_loaded);
+    for (int segment = 0; segment < segment_count; segment++) begin
+      if (segment_flags[segment][4]) begin
+        wait (checks_go[segment]);
+        hold_over_update(segment);
+      end
     end
   end
 
@@ -903,7 +1015,7 @@ module hanoi_chest_tb;
           if (pilots_done[segment - 1] && pilots_taken[segment - 1] < cut_point) begin
             report_error($sformatf("segment %0d ended before its cut point", segment - 1));
           end
-        end else if (segment_flags[segment][3]) begin
+        end else if (segment_flags[segment][3] || segment_flags[segment - 1][4]) begin
           wait (slots_done[segment - 1]);
         end else begin
           wait (segment_done[segment - 1]);
@@ -934,6 +1046,10 @@ module hanoi_chest_tb;
                  core_cycle);
       end
       estimate_limit = estimate_base[segment] + estimate_count[segment];
+      if (segment_flags[segment][4]) begin
+        hold_output = 1'b1;
+        $display("segment %0d: est_ready held low from core cycle %0d", segment, core_cycle);
+      end
       slots_go[segment] = 1'b1;
       pilots_go[segment] = 1'b1;
       checks_go[segment] = 1'b1;
@@ -947,7 +1063,9 @@ module hanoi_chest_tb;
     int expected_reads;
     int expected_ringout;
     int cut_segments;
+    int expected_held;
     expected_beats = 0;
+    expected_held = 0;
     expected_reads = 0;
     expected_ringout = 0;
     cut_segments = 0;
@@ -968,6 +1086,7 @@ module hanoi_chest_tb;
                                  segment, pilots_taken[segment], pilot_count[segment]));
         end
       end
+      if (segment_flags[segment][4]) expected_held++;
       if (segment_flags[segment][2] && !segment_cut[segment - 1]) begin
         report_error($sformatf("segment %0d was to be cut but the core reset never acted", segment - 1));
       end
@@ -977,6 +1096,9 @@ module hanoi_chest_tb;
     end
     if (reads_checked != expected_reads) begin
       report_error($sformatf("%0d register reads checked, %0d expected", reads_checked, expected_reads));
+    end
+    if (held_segments != expected_held) begin
+      report_error($sformatf("%0d segments held over a tracker update, %0d expected", held_segments, expected_held));
     end
     if (ringout_checked != expected_ringout) begin
       report_error($sformatf("%0d ring out lines of the case checked, %0d expected",
@@ -1120,6 +1242,7 @@ module hanoi_chest_tb;
       "absent_point": case_name = "absent_point";
       "core_reset": case_name = "core_reset";
       "ring_reset": case_name = "ring_reset";
+      "settings_full": case_name = "settings_full";
       "pass_through": uses_case = 1'b0;
       default: begin
         $display("ERROR unknown test %s", test_name);
