@@ -612,6 +612,35 @@ before it takes a packet. A running slot is left alone.
 
 The ``pass_through`` stages have no reset, so a reset of the estimator never drops the bus owner's traffic.
 
+Clock tree
+~~~~~~~~~~
+
+The ``clk_core`` pin is on the north edge near the centre. At SS a BUFx12 stage with its wire takes about 45 ps, and
+the 16,158 ``clk_core`` registers need about seven levels at a fanout of four, with a clock gate and the input pin
+on top. Run r10's tree thus reached a mean insertion of 379 ps at SS after extraction, against the plan's 300, and
+spread its registers from 300 to 548 ps because each lane's single clock gate drove 1,217 registers across the
+whole width. The tree therefore has these targets at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Target
+   * - Mean insertion of the ``clk_core`` registers
+     - 400 ps at most
+   * - Spread of all ``clk_core`` registers, gated or not
+     - 120 ps at most
+   * - Port registers
+     - within 40.7 ps of the mean
+   * - SRAM clock pins
+     - 30 ps ahead of the register mean, with every SRAM input's hold met at FF
+
+Before the tree is built, every clock gate whose registers span more than 50 um (half-perimeter) is copied, and each
+copy is placed at the centre of its part (``flow/clock_gate_split.tcl``), so that every gated group is local. After
+the tree, each gate is hung on the net of the ungated tree whose arrival brings its registers to the ungated mean
+(``flow/clock_balance.tcl``), and each SRAM gets its own clock buffer on the net that clocks it 30 ps early
+(``flow/macro_clocks.tcl``).
+
 Clock-domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -661,8 +690,14 @@ Floorplan
 
 The floorplan follows the data flow from west to east. The seven macros stand in one row on the south edge, flush with
 the core edge, 84 um tall, and keep R0 or MY because their pins are all on one vertical edge on M4. The table gives the
-row at the planned 250 um core width. ``flow/floorplan.py`` sizes the core from the synthesized area for 54% starting
-utilization and scales the cell zones by the same factor, so the macros keep their order and pin sides.
+row at the planned 250 um core width, and ``flow/floorplan.py`` scales the cell zones to the real core, so the macros
+keep their order and pin sides.
+
+The outline is fixed at a core of 312.39 by 156.33 um in a die of 316.71 by 160.65 um (50,880 um2). The plan counted
+about 50,000 cells, but the netlist frozen with the RTL has about 123,000 synthesized cells at four lanes, each lane
+about 13,500, because every multiply, adder tree and pipeline register of the lanes is flat logic on ASAP7. Its cells
+and macros fill 54% of this core at the start. ``flow/floorplan.py`` takes the outline as given and stops if a netlist
+would start above 56%.
 
 .. list-table::
    :header-rows: 1
@@ -707,7 +742,23 @@ utilization and scales the cell zones by the same factor, so the macros keep the
 The north band, about 41 um above the macro row, holds ``lane_sequencer``, ``ring_node``, the broadcast and issue
 chains just above the macros, and both pass-through stages, placed by region at about a third and two thirds of the
 width. All 513 bus pins lie in the north band on both edges, so bit ``i`` keeps one height across the die. Signals
-route on M2 to M7. Power uses the M1 rails and an M8 and M9 mesh whose straps are the block's supply pins.
+route on M2 to M7.
+
+Power grid
+~~~~~~~~~~
+
+Power uses the M1 and M2 rails and an M8 and M9 mesh whose straps are the block's supply pins. The M9 straps are
+1.6 um wide, one VSS and one VDD every 10.8 um, and each crossing with a rail of its net gets a via stack of two cut
+columns down to M2. The M8 straps, 0.08 um wide every 21.6 um, lie midway between two rails and join the M9 straps.
+
+A rail that ends at an SRAM halo or at the core edge is fed from one side only, so its drop grows with the square of
+its length past the last strap. Each net therefore gets an extra M9 strap, 0.6 um wide, within 5.4 um of every row
+end, which is as far as the middle of a rail lies from its nearest strap. Without them, run r10 read 3.05% of drop on
+VSS at the west edge of window 1, where the rails ran 9.8 um past their last VSS strap.
+
+The specification allows 3% of static drop (21 mV at 0.7 V) from the bumps to the cells. The block takes half of
+it, 1.5% (10.5 mV), from its own M9 straps to the cell rails, and leaves 1.5% to the modem top level for its bumps,
+package and M9 feed. The block's drop is judged with the M9 straps as sources, as the top will drive them.
 
 Sizes and margins
 ~~~~~~~~~~~~~~~~~
@@ -725,7 +776,9 @@ Sizes and margins
    * - Estimate buffer depth
      - 256 words / (4 antennas x 2 indices) = 32 subcarriers
    * - Outline
-     - cells and macros over 54% of the core; about 250 by 125 um at 2:1, fixed from the first synthesis
+     - cells and macros of the frozen netlist over 54% of the core at 2:1, 312.39 by 156.33 um, fixed at RTL freeze
+   * - Static drop
+     - 1.5% of 0.7 V in the block, 1.5% left to the top, against 3%
    * - SRAM input hold
      - 50 ps needed, 63 ps with the 10% derate and the uncertainty, against about 36 ps of clock-to-output at FF, so
        about two hold buffers an input

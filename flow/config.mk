@@ -52,7 +52,7 @@ export SYNTH_CANONICALIZE_TCL = $(HANOI_ROOT)/flow/synth_keep.tcl
 export POST_SYNTH_TCL = $(HANOI_ROOT)/flow/register_names.tcl
 
 # Floorplan
-# DIE_AREA and CORE_AREA come from floorplan.py, sized from the synthesized area.
+# DIE_AREA and CORE_AREA come from floorplan.py, which holds the outline fixed at RTL freeze.
 export PRE_FLOORPLAN_TCL = $(HANOI_ROOT)/flow/scan_swap.tcl
 export PDN_TCL = $(HANOI_ROOT)/flow/pdn.tcl
 export MACRO_ROWS_HALO_X = 2.16

@@ -24,3 +24,6 @@ if {[llength $::hanoi_macro_clocks] != 7} {
   error "cts_prepare: found [llength $::hanoi_macro_clocks] SRAM clock pins, expected 7"
 }
 puts "cts_prepare: [llength $::hanoi_macro_clocks] SRAM clock pins taken off the tree"
+
+# Copy the clock gates of wide groups next to their registers
+source [file join [file dirname [info script]] clock_gate_split.tcl]

@@ -8,8 +8,12 @@ import sys
 import odb
 from openroad import Design, Tech
 
-TARGET_UTILISATION = 0.54
-ASPECT = 2.0
+# Fixed outline
+# The frozen netlist at 54% starting utilisation gave a 2:1 core of 312.39 x 156.33 um (runs r07 and r10), and the
+# die of 316.71 x 160.65 um is the outline of the integration notes. Synthesis no longer sizes it.
+CORE_WIDTH = 312.39
+CORE_HEIGHT = 156.33
+UTILISATION_LIMIT = 0.56
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
 DIE_MARGIN = 2.16
@@ -83,17 +87,16 @@ def outline(synth_db, outline_path):
             cell_area += scan_twin_area(db, master) / area_unit
             cells += 1
 
-    # Size a 2:1 core for the starting utilisation
-    core_area = (cell_area + macro_area) / TARGET_UTILISATION
-    width = snap(math.sqrt(ASPECT * core_area), SITE_WIDTH, up=True)
-    height = snap(width / ASPECT, ROW_HEIGHT, up=True)
+    # Check the netlist against the fixed core
+    utilisation = (cell_area + macro_area) / (CORE_WIDTH * CORE_HEIGHT)
     print(f"floorplan: {cells} cells, {cell_area:.1f} um2 with scan flip-flops")
     print(f"floorplan: 7 macros, {macro_area:.1f} um2")
-    print(f"floorplan: core = ({cell_area:.1f} + {macro_area:.1f}) / {TARGET_UTILISATION} = {core_area:.1f} um2")
-    print(f"floorplan: width = sqrt({ASPECT} x {core_area:.1f}) = {width:.3f} um, height = {height:.3f} um")
-    print(f"floorplan: starting utilisation {100 * (cell_area + macro_area) / (width * height):.1f}%")
+    print(f"floorplan: core {CORE_WIDTH:.3f} x {CORE_HEIGHT:.3f} um, starting utilisation {100 * utilisation:.1f}%")
+    if utilisation > UTILISATION_LIMIT:
+        sys.exit(f"floorplan: starting utilisation {100 * utilisation:.1f}% exceeds {100 * UTILISATION_LIMIT:.0f}% "
+                 "of the fixed outline")
 
-    core = (DIE_MARGIN, DIE_MARGIN, DIE_MARGIN + width, DIE_MARGIN + height)
+    core = (DIE_MARGIN, DIE_MARGIN, DIE_MARGIN + CORE_WIDTH, DIE_MARGIN + CORE_HEIGHT)
     die = (0.0, 0.0, core[2] + DIE_MARGIN, core[3] + DIE_MARGIN)
     with open(outline_path, "w") as output:
         output.write(" ".join(f"{value:.3f}" for value in die) + "\n")

@@ -37,10 +37,12 @@ FLOW_TIMING = FLOW_REPORT_SDC=$(FLOW_ROOT)/constraints/func.sdc $(FLOW_ORFS) run
 
 # Content stamps
 # Each stage is redone when the content of its own inputs changes. Dates would redo every stage after a checkout.
+# Synthesis reads the RTL file list of design.json, not its bench settings.
 $(FLOW_STAMPS)/synth: FORCE
+	@mkdir -p $(FLOW_WORK) && echo "$(FLOW_DESIGN_FILES)" > $(FLOW_WORK)/rtl_files.txt
 	@$(FLOW_STAMP) $@ $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/synth_keep.tcl $(FLOW_ROOT)/flow/register_names.py \
 	  $(FLOW_ROOT)/flow/register_names.tcl $(FLOW_ROOT)/constraints/func.sdc $(FLOW_ROOT)/constraints/flow.sdc \
-	  $(FLOW_ROOT)/design.json \
+	  $(FLOW_WORK)/rtl_files.txt \
 	  $(addprefix $(FLOW_ROOT)/,$(FLOW_DESIGN_FILES))
 
 $(FLOW_STAMPS)/floorplan: FORCE
@@ -52,7 +54,7 @@ $(FLOW_STAMPS)/place: FORCE
 
 $(FLOW_STAMPS)/cts: FORCE
 	@$(FLOW_STAMP) $@ $(FLOW_ROOT)/flow/config_route.mk $(FLOW_ROOT)/flow/cts_prepare.tcl $(FLOW_ROOT)/flow/post_cts.tcl \
-	  $(FLOW_ROOT)/flow/clock_balance.tcl $(FLOW_ROOT)/flow/macro_clocks.tcl \
+	  $(FLOW_ROOT)/flow/clock_balance.tcl $(FLOW_ROOT)/flow/macro_clocks.tcl $(FLOW_ROOT)/flow/clock_gate_split.tcl \
 	  $(FLOW_ROOT)/flow/clock_procs.tcl $(FLOW_ROOT)/flow/clock_reparent.tcl
 
 $(FLOW_STAMPS)/grt: FORCE
