@@ -1,11 +1,16 @@
 Hanoi-ChEst integration
 =======================
 
-Hanoi-ChEst is a hard macro that estimates the DMRS channel of one 100 MHz carrier. You place two of them, one per
-component carrier, on one configuration ring. Each sits between the RE buffer on its west edge and the equalizer on
-its east edge, and the demapper-to-equalizer bus crosses it in the north band. The outline is planned at about 250 by
-125 um and is fixed from the first synthesis. The ports and registers are specified in the interface description, and
-the function in the specification.
+Hanoi-ChEst is a hard macro that estimates the DMRS channel of one 100 MHz carrier. You place two of them in the
+modem top level, one per component carrier, on one configuration ring. Each sits between the RE buffer on its west
+edge and the equalizer on its east edge, and the demapper-to-equalizer bus crosses it in the north band. The ports and
+registers are specified in the interface description, and the function in the specification.
+
+Every figure below comes from run r10, the first full pass, read from its routed database
+``build/flow/results/asap7/hanoi_chest/base/6_final.odb`` with the SPEF and GDS beside it, or from the sign-off run of
+r10 where the text says so. Run r10 is not signed off. Its own timing misses by 220.8 ps of setup at SS and 129.4 ps of
+hold at FF, and its VSS drop is 3.05%, so the views describe a block that does not meet its budgets yet. The targets
+that regenerate every figure are listed under Hand-off views, so that a later run replaces r10's figures.
 
 Neighbours
 ----------
@@ -26,10 +31,7 @@ stream still leaves the next slot aligned, but the slot itself is estimated from
 You may offer the next descriptor at any time. It is taken once intake is idle and a settings entry is free. Up to
 three slots can be in flight.
 
-After a core reset in mid-slot, both sources must restart together at a slot boundary. Discard the cut slot and every
-slot that you had queued, then offer a new descriptor and its first pilot. The block cannot detect a pilot stream that
-belongs to another descriptor when the PRB counts agree, and a misaligned restart corrupts every later slot without
-setting an error bit. Drive both sources from the block's core reset, or tell them about it.
+After a core reset alone, both sources must restart together at a slot boundary, as the section Resets describes.
 
 Equalizer
 ~~~~~~~~~
@@ -53,18 +55,198 @@ later. The bus has no ready, and its two stages have no reset. It runs through b
 power-up, because ``pass_out_valid`` is unknown until two cycles after its input is driven. Bit ``i`` enters on the
 west edge and leaves on the east edge at the same height in the north band.
 
-Ring master
-~~~~~~~~~~~
+Outline and pins
+----------------
+
+The block is a rectangle of 316.71 by 160.65 um (50,880 um2) with its origin at the lower left corner, and its core is
+312.39 by 156.33 um. The seven SRAMs stand in one row along the south edge. Signal pins lie on the outline, on M4 and
+M6 at the west and east edges and on M5 and M7 at the north and south edges. The table gives each group's span along
+its edge, measured from the lower left corner (y on the west and east edges, x on the north and south edges).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layers
+     - Span (um)
+   * - West
+     - ``pilot_valid``, ``pilot_ready``, ``pilot_last``, ``pilot_data[31:0]``
+     - M4, M6
+     - 4.3 to 84.0
+   * - West
+     - ``pass_in_valid``, ``pass_in_data[511:0]``
+     - M4, M6
+     - 89.4 to 157.4
+   * - East
+     - ``est_valid``, ``est_ready``, ``est_last``, ``est_data[127:0]``
+     - M4, M6
+     - 3.5 to 84.8
+   * - East
+     - ``pass_out_valid``, ``pass_out_data[511:0]``, bit ``i`` at the height of ``pass_in_data[i]``
+     - M4, M6
+     - 89.4 to 157.4
+   * - North
+     - ``slot_valid``, ``slot_ready``, ``slot_data[63:0]``
+     - M5, M7
+     - 87.9 to 152.8
+   * - North
+     - ``rst_core_n`` (M5), ``clk_core`` (M7), ``clk_ring`` (M5), ``rst_ring_n`` (M7)
+     - M5, M7
+     - 153.9 to 163.9
+   * - North
+     - ``ring_in_frame``, ``ring_in_data[7:0]`` (M5), ``ring_out_frame``, ``ring_out_data[7:0]`` (M7)
+     - M5, M7
+     - 164.8 to 181.8
+   * - South
+     - ``scan_en`` (M5), ``test_mode`` (M7), ``scan_in[16:0]``, ``scan_out[16:0]``
+     - M5, M7
+     - 3.8 to 49.9
+
+The abstract obstructs M1 to M7 over the whole outline, so you place nothing on the block and route no signal over
+it. Reach each pin from outside the outline on its own layer, and keep your own blockages and straps on M4 to M7 clear
+of the edge in front of the spans above. The block needs no halo of its own beyond that.
+
+Clocks
+------
+
+``clk_core`` (813.8 ps) enters near the centre of the north edge and ``clk_ring`` (5.0 ns) beside it. The two are
+asynchronous to each other. In the shift mode both run at 10 ns. The block's tree is inside the timing models, so you
+time the block from its clock pins. Its insertion delay, from the pin to the registers (the SRAMs apart), is given
+below with the block's 5% derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Earliest register (ps)
+     - Mean (ps)
+     - Latest register (ps)
+     - Registers
+   * - ``clk_core``
+     - SS
+     - 262.2
+     - 341.7
+     - 510.5
+     - 16,158
+   * - ``clk_core``
+     - FF
+     - 161.0
+     - 212.9
+     - 367.8
+     - 16,158
+   * - ``clk_ring``
+     - SS
+     - 150.9
+     - 159.4
+     - 167.2
+     - 1,021
+   * - ``clk_ring``
+     - FF
+     - 95.9
+     - 100.8
+     - 106.0
+     - 1,021
+
+The port budgets count from the block's mean register arrival. Clock the registers of the RE buffer, the descriptor
+source and the equalizer that face the block about one mean insertion later than the block's ``clk_core`` pin, 341.7
+ps at SS and 212.9 ps at FF. Check hold at FF, because your tree need not scale between the corners as the block's
+does. Both estimators must get the same ``clk_ring``, because bytes pass from node to node on it. On the link from the
+first estimator's ``ring_out_*`` to the second's ``ring_in_*``, the earliest clock-to-output at FF is 142.0 ps and the
+largest hold figure 71.0 ps, both with the block's derates, so the second estimator's ``clk_ring`` pin may see its edge
+at most 71 ps after the first's, plus the link's own wire delay. At SS the latest clock-to-output (368.7 ps) and the
+largest setup figure (562.7 ps) leave about 4 ns of the period for the wire and the skew.
+
+Port timing
+-----------
+
+Budgets count from the mean clock arrival at the block's registers. An input delay is the time that your side may take
+to bring the signal to the pin. An output delay is the time that your side needs after the pin, so the block delivers
+the output by the period minus that delay. Minimum input delays are 0, and the block meets hold at its inputs itself.
+The block is timed with ``BUFx4_ASAP7_75t_R`` driving every input, 4 fF on every output, an uncertainty of 25 ps for
+setup and 8 ps for hold, and a derate of 5% early and late on cells and nets (10% on the SRAMs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - Pilots
+     - ``pilot_valid``, ``pilot_last``, ``pilot_data``, ``pilot_ready``
+     - ``clk_core``
+     - 440 ps
+     - 440 ps
+   * - Bus
+     - ``pass_in_valid``, ``pass_in_data``, ``pass_out_valid``, ``pass_out_data``
+     - ``clk_core``
+     - 365 ps
+     - 365 ps
+   * - Estimates
+     - ``est_valid``, ``est_ready``, ``est_last``, ``est_data``
+     - ``clk_core``
+     - 325 ps
+     - 325 ps
+   * - Descriptor
+     - ``slot_valid``, ``slot_ready``, ``slot_data``
+     - ``clk_core``
+     - 410 ps
+     - 410 ps
+   * - Ring
+     - ``ring_in_data``, ``ring_in_frame``, ``ring_out_data``, ``ring_out_frame``
+     - ``clk_ring``
+     - 2.0 ns
+     - 2.0 ns
+   * - Resets
+     - ``rst_core_n``, ``rst_ring_n``
+     - asynchronous
+     - at most 813.8 ps to the synchronizer, clock latency ignored
+     -
+   * - Test, shift mode
+     - every port
+     - both clocks at 10 ns
+     - 4.0 ns
+     - 4.0 ns
+
+The two 2.0 ns ring budgets together leave each block 3.0 ns of the 5.0 ns period at a port, so two estimators wired
+node to node meet timing only through their actual port paths, which are registered at both ends. The section Clocks
+gives those paths' figures.
+
+The timing models are of the ``func`` mode. Time the ``shift`` mode flat, with the netlist, the SPEF and
+``hanoi_chest_shift.sdc``.
+
+Resets
+------
+
+You may assert and release ``rst_core_n`` and ``rst_ring_n`` (low) at any time, asynchronously to the clocks. Each
+passes a two-flop synchronizer, and every flip-flop behind it resets synchronously. A ring reset reaches the logic two
+``clk_ring`` edges after the pin falls and leaves it two edges after the pin rises. A core reset passes one more
+register and takes three ``clk_core`` edges in both directions. Keep the clock running and hold the pin low for at
+least three cycles of its clock. The ports take no transfer during a reset or in the first cycle after its release.
+The ``pass_through`` stages have no reset, so the bus runs through both resets.
+
+A core reset alone clears the datapath, the slot state and the window and estimate pointers, and leaves the ring
+registers and the SRAM contents alone. After a core reset in mid-slot, the pilot source and the descriptor source must
+restart together at a slot boundary. Discard the cut slot and every slot that you had queued, then offer a new
+descriptor and its first pilot. The block cannot detect a pilot stream that belongs to another descriptor when the PRB
+counts agree, and a misaligned restart corrupts every later slot without setting an error bit. Drive both sources from
+the block's core reset, or tell them about it.
+
+Configuration ring
+------------------
 
 The ring carries one byte a ``clk_ring`` cycle with ``ring_in_frame`` high on every byte of a packet. The packet
 format is given in the specification, section Configuration ring. Leave ``ring_in_frame`` low for at least one cycle
 between packets, because the frame is the only delimiter.
 
 A node executes a packet that arrives with hop count 0, and forwards every byte one cycle later with the hop count
-decremented. With the two estimators on one ring, the first after you takes hop count 0 and the second hop count 1.
-Both return the same ``identity`` value and differ only by position. A read returns in the same packet with bytes 2 to
-5 replaced by the executing node. A read that no node executed returns the bytes that you sent, and a read of
-``identity`` shows whether a node executes.
+decremented. Both estimators sit on one ring, so the first after the ring master takes hop count 0 and the second hop
+count 1. Both return the same ``identity`` value and differ only by position. A read returns in the same packet with
+bytes 2 to 5 replaced by the executing node. A read that no node executed returns the bytes that you sent, and a read
+of ``identity`` shows whether a node executes.
 
 Write the point registers and thresholds before the first descriptor. Each slot takes a snapshot of the registers when
 its descriptor is taken, and which slot first sees a new value depends on the descriptor timing. To load new initial
@@ -76,105 +258,316 @@ After a table load, read ``status``. If ``table_busy_refused`` or ``core_write_r
 written, so clear the bits and load the table again. After a core reset, wait until ``core_in_reset`` reads 0 before
 you write coefficients, and write again any word that was in flight when the reset began.
 
-A ring reset returns this node's registers to their reset values and clears its status bits. Forwarding goes on
-unchanged, and packets for the other estimator pass intact. This node ignores packets during the reset and until
-``ring_in_frame`` has been low for a cycle after it. Running slots keep their snapshots and later slots take the reset
-values. Write the configuration again before the next descriptor is taken.
+A ring reset of one node returns that node's registers to their reset values and clears its status bits. Its
+forwarding register has no reset, so forwarding goes on through the reset, hop decrement included, and packets for
+the next node pass intact. The reset node ignores packets during its reset and until ``ring_in_frame`` has been low for
+a cycle after it, so the next node may keep working while the first is in reset. Running slots keep their snapshots,
+and later slots take the reset values, so write the configuration again before the next descriptor is taken. After
+power-up, ``ring_out_*`` is unknown until ``clk_ring`` has passed ``ring_in_*`` through once, so keep ``clk_ring``
+running during the ring resets and drive ``ring_in_frame`` low from the master.
 
-Clocks, resets and test
------------------------
+Test
+----
 
-``clk_core`` (813.8 ps) enters at the centre of the north edge and ``clk_ring`` (5.0 ns) on the north edge. They are
-asynchronous to each other. Both estimators must get the same ``clk_ring``, because bytes pass from node to node on
-it. In the shift mode both clocks run at 10 ns.
+Scan has 17 chains from ``scan_in[i]`` to ``scan_out[i]``, 0 to 15 on ``clk_core`` and chain 16 on ``clk_ring``. In
+run r10 chains 0 and 8 hold 1,009 flip-flops, chains 1 to 7 and 9 to 15 hold 1,010 and chain 16 holds 1,021. A scan
+flip-flop has only a QN output, so the chains invert. The hand-off file of the chains gives each flip-flop's position
+and inversion. ``scan_en`` selects shift and drives the clock gates' test enable, and it gates ``scan_out``, which
+stays low while ``scan_en`` is low. ``test_mode`` bypasses both reset synchronizers, so that the reset pins act
+without them in shift (the core reset one ``clk_core`` edge after its pin). Hold ``scan_en`` and ``test_mode`` low in
+functional operation.
 
-You may assert and release ``rst_core_n`` and ``rst_ring_n`` (low) at any time, asynchronously to the clocks. Each
-passes a two-flop synchronizer, and every flip-flop behind it resets synchronously. A ring reset therefore reaches
-the logic two ``clk_ring`` edges after the pin falls, and leaves it two edges after the pin rises. A core reset passes
-one more register and takes three ``clk_core`` edges in both directions. Keep the clock running
-and hold the pin low for at least three cycles of its clock. The ports take no transfer in the first cycle after the
-release. ``test_mode`` bypasses both synchronizers, so that the reset pins act without them in the shift mode (the core reset
-one ``clk_core`` edge after its pin). Hold it low
-in functional operation.
+Power
+-----
 
-Scan has 17 chains from ``scan_in[i]`` to ``scan_out[i]``, 0 to 15 on ``clk_core`` and chain 16 on ``clk_ring``,
-balanced within 10% in length. ``scan_en`` selects shift, drives the clock gates' test enable, and gates ``scan_out``,
-which stays low while ``scan_en`` is low. The chain lengths are set at placement, where the chains are stitched, and
-come with the netlist. The test pins lie on the south edge, west of the macro row.
+The supply pins are the straps of the block's M8 and M9 mesh, on the nets ``VDD`` and ``VSS``.
 
-The supply pins are the straps of the block's M8 and M9 mesh. The specification's static IR-drop limit of 3% a rail
-counts from those straps, and the drop in your grid down to them adds to it.
+.. list-table::
+   :header-rows: 1
 
-Port timing
+   * - Layer
+     - Direction
+     - Width
+     - Positions
+     - Straps per net
+   * - M9
+     - vertical, y from 2.12 to 158.53 um
+     - 1.6 um
+     - ``VSS`` at x = 4.06 + 10.8k um, ``VDD`` at x = 9.46 + 10.8k um
+     - 29
+   * - M8
+     - horizontal, over the core width, broken over the SRAM row
+     - 0.08 um
+     - one every 21.6 um per net, the nets 10.8 um apart
+     - 23 segments
+
+Join the block with your own M9 straps laid exactly over the block's, same net on the same track. M9 between the
+straps is open in the abstract, but you may route no other net there, since the layer belongs to power. M8 is
+obstructed under each M9 strap, where the block's via stacks land, and open elsewhere apart from the block's M8
+straps.
+
+The specification allows 3% of static drop on each rail, and the drops of the levels add. The budget gives the block
+1.5% from its M9 straps to its cell rails and leaves 1.5% to the top level for its bumps, package and M9 feed. The
+sign-off run of r10 read the block's own drop with its M9 straps as ideal sources. The drops are estimates, because
+they rest on the power below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Block's drop, r10 (estimate)
+     - Block's budget
+     - Left to the top by the budget
+     - Left to the top by r10
+   * - ``VDD``
+     - 1.81% (12.6 mV)
+     - 1.5%
+     - 1.5%
+     - 1.19%
+   * - ``VSS``
+     - 3.05% (21.3 mV)
+     - 1.5%
+     - 1.5%
+     - none
+
+Run r10 misses the block's budget on both rails, and the specification's section Power grid redraws the grid for it.
+Plan the top's grid to the 1.5% budget. The sign-off run of r10 measured 102.3 mW per block on the bench's sustained
+workload at TT (an estimate, since 42.3 mW of it is the SRAMs' power from their typical-only view), of which 15.4 mW
+is the clock and 1.2 mW leakage. Two blocks take about 205 mW.
+
+Flat timing
 -----------
 
-Budgets count from the mean clock arrival at the block's registers. An input delay is the time that your side may take
-to bring the signal to the pin. An output delay is the time that your side needs after the pin, so the block delivers
-the output by the period minus that delay. Minimum input delays are 0, and the block meets hold at its inputs itself.
-The block is timed with ``BUFx4_ASAP7_75t_R`` driving every input, 4 fF on every output, and an uncertainty of 25 ps
-for setup and 8 ps for hold.
+The timing models carry the block's nominal timing. ``write_timing_model`` sets the block's 5% derate aside, and the
+read-back shows their setup and hold figures equal to the block's own timing without derates to within 0.01 ps. With
+its derates the block needs up to the margin in parentheses in the read-back tables more, which a top level does not
+add, since it derates no timing check inside a model. When you time with the models, add that margin to their setup
+and hold figures, or time flat with the netlist and its SPEF.
+
+A model holds only the latest clock-to-output of each output, and the top level uses it for hold at your receiving
+registers too. The earliest clock-to-output, with derates, lies up to the gap column of the last read-back table
+below the model's figure, so time hold on every path from the block flat, or against the earliest figures of that
+table. The model's clock-to-output at the block's own 4 fF load is also later than the block's own timing, by up to
+11.7 ps at SS and 5.3 ps at FF. The model builds that figure from the output driver's load table, and why it comes out
+later is not settled. It errs on the safe side for setup at your receivers, and the read-back reports it as a failure.
+
+When you time flat, keep at least 10 ps of hold slack on every path into and out of the block. That is the margin to
+which the block's flow repairs hold (``HOLD_SLACK_MARGIN``), and the block's internal hold can read a few picoseconds
+worse in the top's parasitics than alone. Run r10 does not have that margin yet (hold -129.4 ps at FF in its
+sign-off run).
+
+Hand-off views
+--------------
+
+``make views`` writes the views under ``build/flow/views`` from the final routed database, each in an OpenROAD session
+of its own with one corner loaded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``hanoi_chest.gds``
+     - Layout. The ASAP7 SRAM macros are placeholders without layout, and their cells are empty.
+   * - ``hanoi_chest.lef``
+     - Abstract: outline, signal pins, M1 to M7 obstructed, the ``VDD`` and ``VSS`` straps on M8 and M9
+   * - ``hanoi_chest_slow.lib``, ``hanoi_chest_fast.lib``
+     - Timing models at SS and FF, written without input drivers. They list ``VDD`` and ``VSS`` as inputs without
+       timing, which you connect as supplies only.
+   * - ``hanoi_chest.v``
+     - Gate netlist with the scan chains stitched, without physical-only cells
+   * - ``hanoi_chest_scan_chains.txt``
+     - Chain, position, flip-flop and inversion of every scan stage
+   * - ``hanoi_chest_slow.spef``, ``hanoi_chest_fast.spef``
+     - Parasitics. The kit's extraction rules hold one process corner, so both files hold the same extraction.
+   * - ``hanoi_chest_func.sdc``, ``hanoi_chest_shift.sdc``
+     - The block's constraints of each mode as the tool resolved them, with the reference registers of the port
+       budgets named
+
+``make views-check`` reads the views back in a fresh OpenROAD session as the top level does: the technology LEF, the
+abstract and both timing models, with the block instantiated in a top level of its own ports. It fails with a
+``views_check: FAIL`` line and a non-zero exit when a file is missing, a line of its inputs cannot be parsed, the
+abstract's size differs from the die of ``6_final.odb``, a port of the RTL top (``hanoi_chest`` from the files in
+``design.json``, read by Yosys) is missing from the abstract or a model or has another direction, a pin lies off its
+edge or layer, the supply pins or obstructions differ from the above, or a model's setup, hold or clock-to-output
+figure differs by more than 1 ps from the block's own timing at the same corner without derates. The block is timed
+on ``6_final.odb`` with its SPEF in one session per corner, with the constraints that the models were written from,
+each input launched at its pin and each output into 4 fF. The reset pins are left out, because the block bounds them
+with a maximum delay that ignores the clock latency, which a model cannot carry. Constrain them at the top as the
+block does.
+``make views-check-tests`` shows that the check fails on each bad input kept in ``tests/cases/flow``: a pin removed,
+a wrong size, a missing file, an unparsed line and a model with every setup figure 30 ps late.
+
+Read-back of run r10
+~~~~~~~~~~~~~~~~~~~~
+
+The views were written by ``make views`` from run r10's ``6_final.odb``, ``6_final.gds`` and ``6_final.spef``, and read
+back by ``make views-check``. The outline matched the die (316.71 by 160.65 um), all 1,316 port bits of the RTL top
+were pins of the abstract and of both models with their directions, every pin lay on its edge and layer, and both
+supply nets had 29 straps on M9 and 23 on M8. No port figure passes through an SRAM, so none rests on the SRAMs'
+typical-only timing view. The check failed on run r10, on 1,307 of the 1,308 clock-to-output figures (654 outputs at
+two corners), as the first table shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Figure
+     - Ports compared
+     - Largest difference (ps)
+   * - SS
+     - Setup
+     - 612
+     - 0.00
+   * - SS
+     - Hold
+     - 612
+     - 0.00
+   * - SS
+     - Clock-to-output
+     - 654
+     - 11.65
+   * - FF
+     - Setup
+     - 612
+     - 0.01
+   * - FF
+     - Hold
+     - 612
+     - 0.00
+   * - FF
+     - Clock-to-output
+     - 654
+     - 5.32
+
+The next tables give the worst figure of each interface in the model, and in parentheses the margin that the block's
+derates add to it. A setup or hold figure counts from the edge at the block's clock pin, positive when the data must
+be there before it or held after it. The setup and hold of the estimates are those of ``est_ready``, and those of the
+test row are the ``scan_in`` pins in the ``func`` mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface, SS
+     - Setup (ps)
+     - Hold (ps)
+     - Clock-to-output (ps)
+   * - Bus in
+     - 1.7 (+17.3)
+     - 276.5 (+18.1)
+     -
+   * - Descriptor
+     - -12.7 (+28.1)
+     - 232.6 (+21.7)
+     - 680.1 (+29.5)
+   * - Estimates
+     - 17.4 (+25.5)
+     - 135.8 (+29.0)
+     - 754.9 (+28.0)
+   * - Pilots
+     - -64.6 (+25.4)
+     - 192.7 (+25.1)
+     - 681.0 (+32.8)
+   * - Ring
+     - 523.4 (+39.4)
+     - 87.6 (+13.7)
+     - 362.7 (+7.1)
+   * - Test
+     - -41.5 (+25.5)
+     - 333.2 (+26.2)
+     -
+   * - Bus out
+     -
+     -
+     - 550.7 (+18.2)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface, FF
+     - Setup (ps)
+     - Hold (ps)
+     - Clock-to-output (ps)
+   * - Bus in
+     - -16.2 (+11.0)
+     - 167.3 (+11.4)
+     -
+   * - Descriptor
+     - -31.9 (+16.2)
+     - 151.4 (+12.5)
+     - 407.1 (+18.2)
+   * - Estimates
+     - -18.3 (+14.6)
+     - 135.1 (+17.1)
+     - 449.5 (+17.1)
+   * - Pilots
+     - -67.2 (+14.3)
+     - 140.2 (+14.7)
+     - 416.2 (+20.1)
+   * - Ring
+     - 257.8 (+21.5)
+     - 64.3 (+8.5)
+     - 201.7 (+4.5)
+   * - Test
+     - 1.5 (+16.5)
+     - 243.2 (+16.9)
+     -
+   * - Bus out
+     -
+     -
+     - 322.0 (+11.3)
+
+The last table gives each interface's earliest clock-to-output with derates and its smallest model figure, which is
+a latest one, and the largest gap between the two at any one output.
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
-     - Ports
-     - Edge
-     - Clock
-     - Input delay
-     - Output delay
-   * - Pilots
-     - ``pilot_valid``, ``pilot_last``, ``pilot_data``, ``pilot_ready``
-     - west, below the north band
-     - ``clk_core``
-     - 440 ps
-     - 440 ps
-   * - Bus
-     - ``pass_in_valid``, ``pass_in_data`` (west), ``pass_out_valid``, ``pass_out_data`` (east)
-     - west and east, north band
-     - ``clk_core``
-     - 365 ps
-     - 365 ps
-   * - Estimates
-     - ``est_valid``, ``est_ready``, ``est_last``, ``est_data``
-     - east, below the north band
-     - ``clk_core``
-     - 325 ps
-     - 325 ps
+     - Earliest, SS (ps)
+     - Model, SS (ps)
+     - Gap, SS (ps)
+     - Earliest, FF (ps)
+     - Model, FF (ps)
+     - Gap, FF (ps)
+   * - Bus out
+     - 408.4
+     - 467.3
+     - 73.6
+     - 242.5
+     - 271.1
+     - 32.8
    * - Descriptor
-     - ``slot_valid``, ``slot_ready``, ``slot_data``
-     - north
-     - ``clk_core``
-     - 410 ps
-     - 410 ps
+     - 435.0
+     - 680.1
+     - 245.0
+     - 250.7
+     - 407.1
+     - 156.3
+   * - Estimates
+     - 478.2
+     - 557.5
+     - 271.8
+     - 294.6
+     - 345.8
+     - 154.9
+   * - Pilots
+     - 456.9
+     - 681.0
+     - 224.0
+     - 276.4
+     - 416.2
+     - 139.8
    * - Ring
-     - ``ring_in_data``, ``ring_in_frame``, ``ring_out_data``, ``ring_out_frame``
-     - north
-     - ``clk_ring``
-     - 2.0 ns
-     - 2.0 ns
-   * - Test, shift mode
-     - every port
-     -
-     - both clocks at 10 ns
-     - 4.0 ns
-     - 4.0 ns
+     - 241.3
+     - 278.9
+     - 48.1
+     - 142.0
+     - 161.2
+     - 25.3
 
-The two 2.0 ns ring budgets together leave each block 3.0 ns of the 5.0 ns period at a port, so two estimators wired
-node to node meet timing only through their actual port paths, which are registered at both ends. Check that link with
-the Liberty views of both blocks.
+To see the check fail on each bad input kept in ``tests/cases/flow``, run after ``make views-check``::
 
-Hand-off views
---------------
+    make views-check-tests
 
-You receive these views of ``hanoi_chest``, built by the Makefile from the routed database:
-
-* GDS of the block. The ASAP7 SRAM macros are placeholders without layout, and their cells are empty in it.
-* Abstract LEF, with the outline, the pins, the routing blockages and the supply straps.
-* Liberty timing model of the ports.
-* Gate-level Verilog netlist, with the scan chains stitched.
-* SPEF of the routed block.
-* SDC for each mode, ``func`` and ``shift``.
-
-None of these views exists yet, because the flow has not reached routing. The SRAM timing rests on a typical-only
-model, and every timing figure through the macros is an estimate.
+It prints one ``flow_tests:`` line a case, each with the ``views_check: FAIL`` line that caught it.

@@ -145,19 +145,28 @@ gds: $(FLOW_RESULTS)/6_final.gds
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 	$(FLOW_ORFS) do-gds
 
-# Hand-off views: GDS, abstract, timing models of both corners, netlist, parasitics and constraints
+# Hand-off views: GDS, abstract, timing models of both corners, netlist, scan chains, parasitics and constraints
+# Each view comes from an OpenROAD session of its own, with one corner loaded. The kit's extraction rules hold one
+# process corner, so both corners get the flow's one extraction.
 FLOW_VIEWS := $(FLOW_WORK)/views
+FLOW_VIEW = $(FLOW_ORFS) VIEWS_DIR=$(FLOW_VIEWS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/views.tcl
 
 views: $(FLOW_VIEWS)/hanoi_chest.lef
 
-$(FLOW_VIEWS)/hanoi_chest.lef: $(FLOW_RESULTS)/6_final.gds $(FLOW_ROOT)/flow/views.tcl
+$(FLOW_VIEWS)/hanoi_chest.lef: $(FLOW_RESULTS)/6_final.gds $(FLOW_ROOT)/flow/views.tcl $(FLOW_ROOT)/constraints/func.sdc \
+  $(FLOW_ROOT)/constraints/shift.sdc
 	mkdir -p $(FLOW_VIEWS)
-	$(FLOW_ORFS) CORNERS=fast VIEWS_DIR=$(FLOW_VIEWS) RUN_LOG_NAME_STEM=views_fast run \
-	  RUN_SCRIPT=$(FLOW_ROOT)/flow/views.tcl
-	$(FLOW_ORFS) CORNERS=slow VIEWS_DIR=$(FLOW_VIEWS) RUN_LOG_NAME_STEM=views_slow run \
-	  RUN_SCRIPT=$(FLOW_ROOT)/flow/views.tcl
+	rm -f $(FLOW_VIEWS)/hanoi_chest.lef
 	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_VIEWS)/hanoi_chest.gds
-	cp $(FLOW_ROOT)/constraints/shift.sdc $(FLOW_VIEWS)/hanoi_chest_shift.sdc
+	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_VIEWS)/hanoi_chest_slow.spef
+	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_VIEWS)/hanoi_chest_fast.spef
+	cp $(FLOW_RESULTS)/scan_chains.txt $(FLOW_VIEWS)/hanoi_chest_scan_chains.txt
+	$(FLOW_VIEW) CORNERS=slow VIEWS_KIND=constraints VIEWS_MODE=func VIEWS_SDC=$(FLOW_ROOT)/constraints/func.sdc \
+	  RUN_LOG_NAME_STEM=views_func
+	$(FLOW_VIEW) CORNERS=slow VIEWS_KIND=constraints VIEWS_MODE=shift VIEWS_SDC=$(FLOW_ROOT)/constraints/shift.sdc \
+	  RUN_LOG_NAME_STEM=views_shift
+	$(FLOW_VIEW) CORNERS=fast VIEWS_KIND=model VIEWS_SDC=$(FLOW_ROOT)/constraints/func.sdc RUN_LOG_NAME_STEM=views_fast
+	$(FLOW_VIEW) CORNERS=slow VIEWS_KIND=model VIEWS_SDC=$(FLOW_ROOT)/constraints/func.sdc RUN_LOG_NAME_STEM=views_slow
 
 # Checks on the placed design (FLOW_CHECK_DB, detailed placement by default)
 flow_checks:
@@ -224,3 +233,57 @@ scan-shift:
 clean_flow:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(FLOW_CHECKS) \
 	  $(FLOW_TESTS) $(FLOW_OUTLINE) $(FLOW_WORK)/floorplan.json
+
+# Read-back of the hand-off views as the integrating level reads them, against the block's own timing
+# Run it after make views. The block is timed at each corner in a session of its own, both at once.
+VIEWS_CHECK := $(FLOW_WORK)/views_check
+VIEWS_CHECK_RUN = $(FLOW_ORFS) VIEWS_DIR=$(FLOW_VIEWS) VIEWS_CHECK_DIR=$(VIEWS_CHECK) run \
+                  RUN_SCRIPT=$(FLOW_ROOT)/scripts/flow/views_check.tcl
+VIEWS_CELL_LIBS := $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib \
+                   fakeram_256x128.lib fakeram_256x64.lib)
+
+.PHONY: views-check views-check-block views-check-tests
+
+views-check: views-check-block
+	$(VIEWS_CHECK_RUN) VIEWS_CHECK_STEP=readback VIEWS_LEF=$(FLOW_VIEWS)/hanoi_chest.lef RUN_LOG_NAME_STEM=views_readback
+
+views-check-block:
+	mkdir -p $(VIEWS_CHECK)
+	yosys -q -p "read_liberty -lib $(VIEWS_CELL_LIBS); read_slang $(addprefix $(FLOW_ROOT)/,$(FLOW_DESIGN_FILES)) \
+	  --top hanoi_chest; tee -q -o $(VIEWS_CHECK)/rtl_ports.txt portlist hanoi_chest"
+	$(VIEWS_CHECK_RUN) CORNERS=slow VIEWS_CHECK_STEP=block RUN_LOG_NAME_STEM=views_block_slow \
+	  > $(VIEWS_CHECK)/block_slow.log 2>&1 & slow=$$!; \
+	$(VIEWS_CHECK_RUN) CORNERS=fast VIEWS_CHECK_STEP=block RUN_LOG_NAME_STEM=views_block_fast \
+	  > $(VIEWS_CHECK)/block_fast.log 2>&1 & fast=$$!; \
+	wait $$slow; slow_status=$$?; wait $$fast; fast_status=$$?; \
+	grep -h "views_check:" $(VIEWS_CHECK)/block_slow.log $(VIEWS_CHECK)/block_fast.log; \
+	test $$slow_status -eq 0 -a $$fast_status -eq 0
+
+# The read-back must fail on each bad input
+# Run it after make views-check, whose port list and block figures each case reads from a copy.
+VIEWS_CASES := $(VIEWS_CHECK)/cases
+VIEWS_CASE_RUN = $(FLOW_ORFS) VIEWS_CHECK_DIR=$(VIEWS_CASES) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/flow/views_check.tcl \
+                 VIEWS_CHECK_STEP=readback
+views-check-tests:
+	mkdir -p $(VIEWS_CASES)/unparsed $(VIEWS_CASES)/shifted
+	cp $(VIEWS_CHECK)/rtl_ports.txt $(VIEWS_CHECK)/block_slow.txt $(VIEWS_CHECK)/block_fast.txt $(VIEWS_CASES)
+	sed -f $(FLOW_CASES)/views_pin_removed.sed $(FLOW_VIEWS)/hanoi_chest.lef > $(VIEWS_CASES)/pin_removed.lef
+	$(FLOW_EXPECT) views_pin_removed "FAIL RTL port est_data\[5\] is no pin of the abstract" \
+	  $(VIEWS_CASES)/pin_removed.log $(VIEWS_CASE_RUN) VIEWS_DIR=$(FLOW_VIEWS) VIEWS_LEF=$(VIEWS_CASES)/pin_removed.lef \
+	  RUN_LOG_NAME_STEM=views_pin_removed
+	sed -f $(FLOW_CASES)/views_wrong_size.sed $(FLOW_VIEWS)/hanoi_chest.lef > $(VIEWS_CASES)/wrong_size.lef
+	$(FLOW_EXPECT) views_wrong_size "FAIL abstract is 300.0 by" $(VIEWS_CASES)/wrong_size.log \
+	  $(VIEWS_CASE_RUN) VIEWS_DIR=$(FLOW_VIEWS) VIEWS_LEF=$(VIEWS_CASES)/wrong_size.lef RUN_LOG_NAME_STEM=views_wrong_size
+	$(FLOW_EXPECT) views_missing "FAIL missing file $(VIEWS_CASES)/missing.lef" $(VIEWS_CASES)/missing.log \
+	  $(VIEWS_CASE_RUN) VIEWS_DIR=$(FLOW_VIEWS) VIEWS_LEF=$(VIEWS_CASES)/missing.lef RUN_LOG_NAME_STEM=views_missing
+	cp $(VIEWS_CHECK)/rtl_ports.txt $(VIEWS_CHECK)/block_fast.txt $(VIEWS_CASES)/unparsed
+	cat $(VIEWS_CHECK)/block_slow.txt $(FLOW_CASES)/views_unparsed.txt > $(VIEWS_CASES)/unparsed/block_slow.txt
+	$(FLOW_EXPECT) views_unparsed "unparsed line" $(VIEWS_CASES)/unparsed.log \
+	  $(VIEWS_CASE_RUN) VIEWS_DIR=$(FLOW_VIEWS) VIEWS_CHECK_DIR=$(VIEWS_CASES)/unparsed \
+	  VIEWS_LEF=$(FLOW_VIEWS)/hanoi_chest.lef RUN_LOG_NAME_STEM=views_unparsed
+	cp $(FLOW_VIEWS)/hanoi_chest_slow.lib $(VIEWS_CASES)/shifted
+	awk -f $(FLOW_CASES)/views_setup_shifted.awk $(FLOW_VIEWS)/hanoi_chest_fast.lib \
+	  > $(VIEWS_CASES)/shifted/hanoi_chest_fast.lib
+	$(FLOW_EXPECT) views_setup_shifted "FAIL fast setup of" $(VIEWS_CASES)/shifted.log \
+	  $(VIEWS_CASE_RUN) VIEWS_DIR=$(VIEWS_CASES)/shifted VIEWS_LEF=$(FLOW_VIEWS)/hanoi_chest.lef \
+	  RUN_LOG_NAME_STEM=views_setup_shifted
