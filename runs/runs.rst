@@ -175,6 +175,17 @@ count (buffers and ties included) and the placed instance count (taps and repair
      - 0 at global routing
      - not routed
      - 312.4 x 156.3
+   * - r15
+     - ``eafd60a``
+     - global routing (fixed outline, grid fixes, clock gate copies); detailed routing running
+     - 123,018
+     - 57.6% of the core after the tree
+     - -21.2 after placement, -1.9 after the tree (-134.6 at global routing)
+     - -0.31 after placement (-10.5 at global routing)
+     - +2.1 after the tree (-37.6 at global routing)
+     - 0 at global routing
+     - not yet routed
+     - 312.4 x 156.3
 
 Hold figures before the tree are those of the SRAM inputs, which the clock tree stage repairs. Runs r01 and r02 were made with the flow
 scripts of commit ``da30cc8`` in their working state of the time; r03 with that commit's scripts.

@@ -1,0 +1,145 @@
+r15: fixed outline, power grid fixes and clock gate copies
+==========================================================
+
+Run r15 rebuilt the block from synthesis in a flow folder of its own with the flow of commit ``672d428``: the
+outline fixed at RTL freeze, the power grid's M8 straps moved clear of the via stacks, M9 straps added at the row
+ends, and every clock gate whose registers spread over 50 um copied once per part. Synthesis gave the same netlist
+as runs r08 to r14 (the files compare equal). Stages ran on 8 threads; a bench run added to ``design.json`` after
+placement would have redone synthesis under the old stamp, so the later stages were started with ``make -o`` on
+the placed database (the stamp now covers only the RTL file list).
+
+Outline and power grid
+----------------------
+
+``flow/floorplan.py`` now takes the outline as given: core 312.39 x 156.33 um, die 316.71 x 160.65 um
+(50,880 um2 against the locked 51,000). The frozen netlist starts at 53.9%.
+
+In run r10's sign-off, the M8 straps stood 35 nm from the M8 pads of the M2-to-M9 via stacks on the rail below
+(178 M8.S.1 and 90 V8.S.1-2 markers). pdngen's offset counts to a strap's centre line, so r10's 5.225 um put
+each strap 40 nm off the midpoint between two rails. At 5.265 um the strap lies midway, 75 nm from the pads on
+either side (read from the database at r10's marker (258.6, 115.3)):
+
+::
+
+    r10  VDD M8 258.566 115.27 258.754 115.31 (pad)   VSS M8 2.16 115.345 314.55 115.425 (strap)
+    r15  VDD M8 258.566 115.27 258.754 115.31 (pad)   VSS M8 2.16 115.385 314.55 115.465 (strap)
+
+r10's worst VSS drop, 3.05% (21.3 mV at ``clkbuf_1_0_0_clk_core``, (122.1, 83.2)), lay at the east end of the
+rows between windows 0 and 1. Those rows end at window 1's halo at x = 122.69 um, and their last VSS strap was
+at 112.86 um; the next one, at 123.66 um, stands over the halo and reaches no rail. The rails there were fed from
+one side over 9.8 um, while the VDD rails ended 4.4 um past theirs (1.81%). ``flow/pdn.tcl`` now gives each net a
+0.6 um M9 strap within 5.4 um of every row end. A first try with 1.6 um and 0.8 um straps, 1.1 and 1.2 um from
+their neighbours, was dropped by pdngen without a message; at 0.6 um with 1.6 um of clearance all were placed:
+
+::
+
+    pdn: VSS strap added at 164.160 um, 3.7 um from the row end at 160.488 um
+    pdn: VDD strap added at 169.560 um, 0.7 um from the row end at 170.262 um
+    pdn: VSS strap added at 196.560 um, 5.2 um from the row end at 191.376 um
+    pdn: VDD strap added at 239.760 um, 3.8 um from the row end at 243.540 um
+    pdn: VDD strap added at 7.560 um, 5.4 um from the row end at 2.160 um
+    pdn: VSS strap added at 309.960 um, 4.6 um from the row end at 314.550 um
+    pdn: VDD strap added at 45.360 um, 4.1 um from the row end at 49.464 um
+    pdn: VDD strap added at 282.960 um, 1.6 um from the row end at 281.340 um
+    pdn: VSS strap added at 72.360 um, 1.8 um from the row end at 70.524 um
+    pdn: VSS strap added at 120.960 um, 1.7 um from the row end at 122.688 um
+
+Clock gate copies
+-----------------
+
+Flat synthesis gives one gate to each enable, and placement spreads some groups across the die: each lane's gate
+drove 1,217 registers over 270 by 60 um, the estimate rotation's 814, the offset unit's advance gate 421 over
+200 um. The tree builder drew one gated tree for each, with level-3 nets of about 100 um, and those trees set the
+worst paths of runs r09 to r14. ``flow/clock_gate_split.tcl`` cuts each such group in halves along its longer side
+until a part spans at most 50 um or holds at most 48 sinks, and gives each part a copy of the gate at its centre:
+
+::
+
+    clock_gate_split: gen_lane\[0\].u_filter_lane/u_lane_gate.u_gate, 1217 sinks in 16 parts
+    clock_gate_split: u_estimate_output.u_rotate_gate.u_gate, 814 sinks in 8 parts
+    clock_gate_split: 77 gates, 106 copies added
+    [INFO RSZ-0038] Inserted 47 buffers in 12 nets.
+
+After the tree (placement parasitics, ``func.sdc``), against run r14 on the same placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r14
+     - r15
+   * - Setup WNS (ps)
+     - -27.7
+     - -1.9
+   * - Hold WNS (ps)
+     - -4.5
+     - +2.1
+   * - ``clk_core`` register arrivals at SS (ps)
+     - 304.9 to 653.9
+     - 348.4 to 532.9
+   * - Port registers outside 40.7 ps of the mean
+     - 138
+     - 76 (72 of the estimate output, worst +77.7 ps)
+   * - SRAM clocks (ps)
+     - 354.7 to 381.1
+     - 339.9 to 356.2, every input meeting hold at FF (worst +9.6 ps)
+   * - Hold buffers
+     - 2,240
+     - 5,404
+
+The gate balancing (``clock_balance.tcl``) did not settle: its three passes moved 170, 104 and 104 gates while
+the ungated mean moved from 349 to 396 and 379 ps, because each move loads the tree net it joins. The spread that
+it left between copies of one gate is what the hold repair paid for with 5,404 buffers.
+
+Global routing
+--------------
+
+No overflow after 9 extra passes, 1.208 m of wire. With global-route parasitics:
+
+::
+
+    wns_ps -134.6
+    tns_ps -10547.3
+    hold_wns_ps -37.6
+    hold_tns_ps -8854.3
+
+    worst setup per unit (ps): u_pilot_intake -43.2, u_offset_unit -52.9, u_offset_tracker -34.5, u_window +36.1,
+    u_lane_sequencer -11.0, u_coef_path +73.5, gen_lane -134.6, u_estimate_output -32.5, u_pass_through +226.9,
+    u_ring_node +23.2
+
+The clock changed little from the tree stage (register arrivals 350.6 to 543.9 ps with global-route parasitics),
+so the loss lies in the data wires. On the worst path, lane 0's stage 6 accumulator feedback, the data part grew
+from 679 ps after the tree to 776 ps at global routing (``INVx1`` and ``AO221x1`` outputs driving 14 to 16 fF at
+130 to 160 ps of slew), and the launching copy's clock from 397 to 449 ps. Each lane's 13,500 cells are spread
+over most of the die's width, so many of its stage-to-stage nets are long, and the repair after the tree saw them
+only with placement estimates.
+
+Stage times
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time (min)
+     - Peak memory (GB)
+   * - Synthesis (``1_1`` to ``1_synth``)
+     - 11.9
+     - 1.0
+   * - Floorplan (``2_1`` to ``2_4``)
+     - 2.4
+     - 1.3
+   * - Global placement (``3_1``, ``3_3``)
+     - 25.5
+     - 2.3
+   * - Resizing and detailed placement (``3_4``, ``3_5``)
+     - 5.0
+     - 1.5
+   * - Clock tree and repair (``4_1_cts``)
+     - 27.6
+     - 2.7
+   * - Global routing (``5_1_grt``)
+     - 25.7
+     - 3.8
+
+From ``scripts/flow/stage_times.py`` on the run's logs; the timing reports between stages come on top.

@@ -34,6 +34,13 @@ r10), r09's tree reads -44.1 ps setup and -38.4 ps hold at global routing (r13),
 (runs/r11_upper_layer_capacity.rst). Every figure below names the run or check that produced it; bench, coverage
 and mutant figures come from the RTL of `eafd60a`.
 
+Run r15 (flow of commit `672d428`, runs/r15_outline_grid_gate_copies.rst) takes the locked outline as a fixed
+die (50,880 um2), moves the M8 straps clear of the via stacks that r10's DRC flagged, adds M9 straps at the row ends
+where r10's VSS drop sat, and copies every clock gate whose registers spread over 50 um once per part (106 copies).
+After the tree it reads -1.9 ps setup and +2.1 ps hold (r14: -27.7 and -4.5), with register arrivals of 348 to
+533 ps (r14: 305 to 654); at global routing, -134.6 ps and -37.6 ps, the loss now in the lanes' long data wires.
+Its detailed routing is running; the figures of the table below still come from r10 unless a row names r15.
+
 **RTL freeze: commit `eafd60a`.** Every run from r07 on is built from it, and no report of runs r08 to r13 asked
 for an RTL change: their misses are in the clock tree, global routing, the power grid and the sign-off settings.
 A later RTL change needs a reason from a report, a review row or a failing test, named in its commit.
@@ -44,12 +51,12 @@ A later RTL change needs a reason from a report, a review row or a failing test,
 |---|---|---|---|
 | Clock `clk_core` | 1228.8 MHz (813.8 ps) at SS, 0.63 V, 100 C | placed WNS -23.3 ps, TNS -0.36 ns, ideal clocks | r07 |
 | Placed slack within 5% of the period | WNS no worse than -41 ps after placement | met: -23.3 ps (-21.3 ps at global placement) | r07 |
-| Slack after the clock tree | no negative slack at sign-off | setup -5.3 ps, hold -1.2 ps (placement parasitics); with global-route parasitics -254.1 ps and -126.2 ps with the old upper-layer adjustment, -44.1 ps and -38.4 ps with M5 to M7 at 0.1 | r09, r13 |
+| Slack after the clock tree | no negative slack at sign-off | setup -1.9 ps, hold +2.1 ps (placement parasitics); with global-route parasitics -134.6 ps and -37.6 ps (r13, on r09's tree: -44.1 ps and -38.4 ps) | r15, r13 |
 | SRAM clocks | set early at SS, SRAM input hold checked at FF | after the tree 347 to 392 ps at SS, every SRAM input meets hold at FF (worst +9.4 ps); after routing, extracted: 329 to 374 ps, hold at FF -3.9 ps at estimate buffer 1 and -3.5 ps at the coefficient bank | r09, r10 (`clock_report.tcl`) |
-| Port registers near the clock mean | within 5% of the period (40.7 ps) of the mean register arrival | signoff: 136 of 1,251 port registers outside at SS, worst +111.6 ps (estimate output) | r10 |
-| Global routing | no overflow | 0 overflow, 1.21 m of wire with M5 to M7 at 0.1 (M2 47%, M6 32% of their resources) | r13 |
+| Port registers near the clock mean | within 5% of the period (40.7 ps) of the mean register arrival | signoff: 136 of 1,251 port registers outside at SS, worst +111.6 ps (estimate output); after r15's tree 76 outside, worst +77.7 ps (`clock_report.tcl`) | r10, r15 |
+| Global routing | no overflow | 0 overflow, 1.208 m of wire (M2 48%, M6 32% of their resources) | r15 |
 | Detailed routing | no violation | 6 after four passes (2 M3 shorts to VDD), 2 h 50 min and 46.8 GB on 12 threads | r10 |
-| Lane latency | at most 13 cycles, equal for every lane | 12 cycles, asserted in the RTL (`make bench-lanes` runs the assertions) | bench |
+| Lane latency | at most 13 cycles, equal for every lane | 12 cycles, asserted in the RTL; CI runs the assertions at 2, 4 and 6 lanes | bench, CI |
 | Pass-through latency | exactly 2 cycles | 2 cycles on every cycle of the pass_through run, and on the routed netlist (74,537 words cycle-exact) | bench, `make netlist-latency` on r10 |
 | Throughput, 273-PRB slot | at most 110,000 cycles at four lanes | 105,238 cycles (bench_slot_cycles) | bench |
 | Throughput at 2 and 6 lanes | scales inversely | 210,069 and 79,030 cycles; all nine runs pass at 2, 4 and 6 lanes with the RTL assertions on | `make bench-lanes` |
@@ -60,7 +67,7 @@ A later RTL change needs a reason from a report, a review row or a failing test,
 | Scan chains | 17, chain 16 on `clk_ring`, lengths within 10% | 17 chains: 1,009 or 1,010 flip-flops on `clk_core`, 1,021 on `clk_ring`, 1.2% apart; each traced from `scan_in` to its gated `scan_out` | r07 |
 | Coverage | 90% of lines and branches | 99.5% of lines, 99.3% of branches | CI |
 | Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20, 3 survivors (below) | CI |
-| Bench on RTL | every run bit-exact against the model | 9 of 9 runs pass | CI |
+| Bench on RTL | every run bit-exact against the model | 10 of 10 runs pass | CI |
 | Setup and hold at SS and FF, both modes | no negative slack | signoff, extracted: setup -220.8 ps (func, SS), -322.2 ps (shift, SS, from rst_ring_n), hold -129.4 ps (FF) | r10 |
 | Static IR drop | 3% per rail | signoff: VSS 3.05%, VDD within | r10 |
 | DRC, LVS, antennas | clean | DRC: 178 M8.S.1 and 90 V8.S.1-2 in the power grid; LVS: one short (the router's two M3 shorts to VDD); antennas: none (the kit has no antenna rules) | r10 |
@@ -74,7 +81,11 @@ Closed, with the run that shows it:
 - Specification (`doc/plan.rst`), interface and registers, integration notes, design review table.
 - Bit-exact Python reference model and the six generated bench cases.
 - RTL of every unit at full size, four lanes, with the 2- and 6-lane builds passing the same bench.
-- Self-checking testbench: nine runs, bit-exact, each reset alone in mid-traffic, stalls, errors (CI).
+- Self-checking testbench: ten runs, bit-exact, each reset alone in mid-traffic, stalls, errors (CI). The signoff
+  bench builds without Verilator's `--assert`; CI runs the RTL's assertions (lane latency, window collisions, the
+  carry-sum and adding_x checks) in the assertion bench instead, which also fails on two broken RTL patches.
+- Directed run for design review case C2 (`settings_full`): three slots are in flight with the output held when the
+  third slot's tracker update lands, the fourth descriptor waits, and all four slots are bit-exact (CI).
 - Coverage (CI): 99.5% of lines and 99.3% of branches, with no exclusion.
 - Mutants (CI): 28 of 30 and 19 of 20 caught. The three survivors are listed below.
 - Constraints of both modes; `signoff --early` passes on the placed and stitched database of run r05 (sdc 23/23,
@@ -126,10 +137,6 @@ Open (every sign-off miss stands in `signoff/pending` with its figure):
   tree); it is not routed.
 - The design has about 119,000 cells against the plan's 50,000. Each filter lane alone is about 13,500 cells. Two
   lanes would come nearest 50,000 cells but miss the throughput goal, so the lane count stays at four.
-- The signoff bench builds without Verilator's `--assert`, so the RTL's assertions (lane latency, window collisions,
-  the carry-sum and adding_x checks) run only in `make bench-lanes`, which is not part of CI.
-- No directed test yet for a tracker update meeting three slots in flight (the per-point registers make it
-  impossible by construction, but no run shows it).
 
 Mutant survivors (signoff `mutants` on the RTL of `eafd60a`):
 
@@ -151,16 +158,24 @@ and Python 3. `.ci/run` installs the Debian packages that the project adds and r
 
     make ci
 
-It checks that the generated files are current, runs the reference model's own checks, runs
-`signoff run signoff/hanoi_chest.toml --only lock,design,bench,coverage,mutants`, runs the flow through global
-placement (scan chains included), the floorplan, scan and supply checks and their bad inputs, and
-`signoff run --early` on the placed database.
+It checks that the generated files are current and runs the reference model's own checks. It then runs these
+parts side by side, each line labelled with its part: `signoff run signoff/hanoi_chest.toml --only
+lock,design,bench,coverage,mutants`, the bench with the RTL's assertions on at 2, 4 and 6 lanes together with the
+RTL patches that each assertion must catch, and the flow through global placement (scan chains included). The
+supply check, the floorplan and scan checks, their bad inputs and `signoff run --early` then run together on the
+placed database.
+
+CI takes about 40 minutes against the aim of 20 (the sum of its parts run one after another was 59 minutes).
+Synthesis (about 10 minutes) and timing- and routability-driven global placement (about 20 minutes) set that time,
+and the checks on the placed database add about 7 minutes. The sign-off RTL checks (about 11 minutes) and the
+assertion bench (4 minutes) run in the same time. CI starts from an empty build folder and no check was weakened to
+save time, so only a faster flow can bring CI to its aim.
 
 | Target | What it does |
 |---|---|
 | `make bench` | lock, design and bench checks of `signoff` on the RTL |
 | `make mutants` | the bench against the drawn mutants |
-| `make bench-lanes` | the bench with the RTL's assertions on the 2-, 4- and 6-lane builds |
+| `make bench-lanes` | the bench with the RTL's assertions on the 2-, 4- and 6-lane builds, and the RTL patches in `tests/cases/sims` that each assertion must catch (CI) |
 | `make four-state` | Icarus simulation: no control output unknown after each reset, and its bad inputs |
 | `make synth`, `floorplan`, `global_place`, `place`, `cts`, `grt`, `route`, `final`, `gds`, `views` | the flow, stage by stage, each saving its database under `build/flow`; a stage is redone when its inputs' content changes |
 | `make flow_checks` | chain fanout, SLVT share, worst slack per pipeline stage, floorplan and scan targets on `FLOW_CHECK_DB` |
