@@ -125,8 +125,12 @@ clock_report:
 	  RUN_LOG_NAME_STEM=clock_report
 
 # everything from a clean checkout: the flow to GDS, the views, the whole sign-off run and the own scripts
+# Every part runs even when one before it fails, and the target fails if any part did.
 signoff:
 	$(MAKE) views
-	signoff run $(CONFIG) -j $(JOBS) --record --out build/signoff/full
-	$(MAKE) flow_checks FLOW_CHECK_DB=$(FLOW_RESULTS)/6_final.odb
-	$(MAKE) clock_report scan-shift four-state netlist-latency
+	status=0; \
+	signoff run $(CONFIG) -j $(JOBS) --record --out build/signoff/full || status=1; \
+	$(MAKE) flow_checks FLOW_CHECK_DB=$(FLOW_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --keep-going clock_report scan-shift four-state netlist-latency || status=1; \
+	$(MAKE) views-check || status=1; \
+	exit $$status

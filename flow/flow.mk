@@ -132,11 +132,19 @@ route: $(FLOW_RESULTS)/5_route.odb
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/route
 	$(FLOW_ORFS) DETAILED_ROUTE_END_ITERATION=$(FLOW_ROUTE_PASSES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Metal fill, final database, netlist, extraction and report
+# Timing repair on the routed database
+include $(FLOW_ROOT)/flow/eco.mk
+
+# Final database, netlist, extraction and report
+# The platform has no metal fill, so ORFS's fill step would only copy the routed database; the repaired one takes
+# its place.
 final: $(FLOW_RESULTS)/6_final.odb
 
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final
-	$(FLOW_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_STAMPS)/final
+	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/6_1_fill.odb
+	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/6_1_fill.sdc
+	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/6_final.sdc
+	$(FLOW_ORFS) do-6_report
 	FLOW_DB=$@ FLOW_REPORT=$(FLOW_CHECKS)/final_timing.txt $(FLOW_TIMING)
 
 # Stream out, the SRAMs as empty cells

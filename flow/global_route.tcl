@@ -14,8 +14,10 @@ set_global_routing_layer_adjustment M4 0.25
 # were 15% and 3% used. With 0.1 on the same tree, run r13 read -44.1 ps.
 set_global_routing_layer_adjustment M5-M7 0.1
 
-# No timing repair on global-route parasitics
-# In run r07 that repair began at -306.5 ps against -40.9 ps after the tree and had not finished after 1,418
-# iterations. The stage reports its timing on global-route parasitics instead (timing_report.tcl), and the
-# routed database is judged on extracted parasitics.
-set ::env(SKIP_INCREMENTAL_REPAIR) 1
+# Repair timing on global-route parasitics, the worst tenth of the endpoints for total slack
+# The placement estimate misses the lanes' long stage-to-stage wires: run r15 lost 130 ps from the tree stage to
+# global routing. On r15's global routes the repair took the worst slack from -134.6 ps to -59.5 ps in 10
+# iterations and to -32.1 ps in 550 (9 minutes), then crept on total slack. In run r07 it had started at -306.5 ps
+# and not finished after 1,418 iterations, so the total-slack phase is bounded.
+set ::env(SKIP_INCREMENTAL_REPAIR) 0
+set ::env(TNS_END_PERCENT) 10

@@ -1,0 +1,216 @@
+# Hanoi-ChEst timing repair on the routed database
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set round $::env(ECO_ROUND)
+load_design $::env(ECO_INPUT).odb $::env(ECO_INPUT).sdc
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
+set report [open $::env(ECO_REPORT) a]
+
+# Log wall time and peak memory of each step
+# Writing 5 to clear_refs resets the peak, so that each step gets its own.
+set step_start [clock milliseconds]
+proc step_done {name} {
+  global step_start report round
+  set status [open /proc/self/status]
+  regexp {VmHWM:\s+(\d+) kB} [read $status] -> peak
+  close $status
+  set line [format "round %d step %-18s %7.0f s %6.1f GB" $round $name \
+    [expr {([clock milliseconds] - $step_start) / 1000.0}] [expr {$peak / 1048576.0}]]
+  puts $report $line
+  flush $report
+  puts "eco: $line"
+  set clear [open /proc/self/clear_refs w]
+  puts -nonewline $clear 5
+  close $clear
+  set step_start [clock milliseconds]
+}
+
+# Extract the routed wires and read them at each corner
+# The SDC is read again afterwards, because its port budgets count from the clock arrivals of these parasitics.
+define_process_corner -ext_model_index 0 X
+set spef $::env(OBJECTS_DIR)/$::env(ECO_OUTPUT).spef
+proc read_extracted {} {
+  global spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  file delete $::env(DESIGN_NAME).totCap
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  set ::clock_tree_built 1
+  source $::env(HANOI_FLOW_SDC)
+}
+
+# Report setup and hold at each corner
+# A slack beyond a microsecond is the tool's infinity, so nothing was timed there.
+proc report_slack {when} {
+  global report round
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    set figures {}
+    foreach value [list [sta::worst_slack_scene $scene max] [sta::total_negative_slack_scene_cmd $scene max] \
+                     [sta::worst_slack_scene $scene min] [sta::total_negative_slack_scene_cmd $scene min]] {
+      if {abs($value) > 1e-6} {
+        error "eco: no timed path at corner $corner"
+      }
+      lappend figures [expr {1e12 * $value}]
+    }
+    set line [format "round %d %s %s setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f hold_tns_ps %.1f" \
+      $round $when $corner {*}$figures]
+    puts $report $line
+    puts "eco: $line"
+  }
+  flush $report
+}
+
+# Pins of each signal net with their shapes, to find the nets that repair changed
+# A Vt swap keeps every pin shape, so its nets keep their wires.
+proc net_pins {} {
+  global block
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend names [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [$box xMin] [$box yMin] [$box xMax] \
+        [$box yMax]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+read_extracted
+report_slack before
+step_done extract_input
+
+# Record cells and pins before repair
+set cells {}
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set pins_before [net_pins]
+step_done record
+
+# Take out the filler cells and open the global routes
+remove_fillers
+global_route -start_incremental
+step_done open_routes
+
+# Repair setup, then hold, at both corners
+# The resizer keeps the extracted parasitics of nets it leaves alone and estimates the others from global routes.
+# Setup repair only sizes cells and swaps pins. Buffering builds each net's tree from its global route, which
+# stopped on a routed net (RSZ-0074), and buffer removal crashed on the extracted parasitics (signal 11).
+repair_timing_helper -setup -sequence $::env(ECO_SETUP_MOVES)
+step_done repair_setup
+if {$::env(ECO_HOLD)} {
+  repair_timing_helper -hold
+  step_done repair_hold
+}
+report_slack repaired
+
+# Legalize only the new and resized cells
+# Every other cell is locked around the placer, so that no routed neighbour moves.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name]
+      && [dict get $cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+set added 0
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells $name]} {
+    incr added
+  } elseif {[dict get $cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    incr changed
+  }
+}
+step_done placement
+
+# Remove the wires of every net whose pins changed or moved
+set pins_after [net_pins]
+set touched {}
+dict for {name pins} $pins_after {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    lappend touched $name
+  }
+}
+puts $report [format "round %d cells_added %d cells_changed %d nets_rerouted %d" $round $added $changed \
+  [llength $touched]]
+
+# Route the touched nets globally
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_congestion.rpt
+step_done global_route
+
+# Route the touched nets in detail
+# Nets that keep their wires are left alone for the router's first three passes. The router can stop on a pin
+# without an access point (DRT-1231), also on a net that kept its wires; that net's wire is removed too and the
+# router runs again.
+# A round that moved no pin has nothing to route.
+set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt -verbose 1]
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+set violations 0
+set retries 0
+while {[llength $touched] > 0 && [catch {detailed_route {*}$route_args} message]} {
+  if {![regexp {No access point for (\S+)/([^/\s]+) } $message -> inst_name pin_name] || [incr retries] > 5} {
+    error $message
+  }
+  set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+  puts "eco: $inst_name/$pin_name has no access point, rerouting [$net getName]"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+if {[llength $touched] > 0} {
+  set violations [drt::detailed_route_num_drvs]
+}
+puts $report [format "round %d routing_violations %d" $round $violations]
+flush $report
+step_done detailed_route
+if {![design_is_routed]} {
+  error "eco: unrouted nets after detailed routing"
+}
+
+# Fill the gaps again and tie the new supply pins
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+step_done fill
+
+# Extract the repaired database
+read_extracted
+report_slack after
+step_done extract_output
+
+# Save the result, or keep a failed one apart
+# Timing is reported first either way, so that a failed round still shows what it gained.
+close $report
+if {$violations > 0} {
+  write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)-failed.odb
+  error "eco: $violations routing violations left after detailed routing"
+}
+write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc
