@@ -143,3 +143,65 @@ Stage times
      - 3.8
 
 From ``scripts/flow/stage_times.py`` on the run's logs; the timing reports between stages come on top.
+
+Repair at global routing
+------------------------
+
+The stage skipped timing repair on global-route parasitics since run r07, where it began at -306.5 ps and had not
+finished after 1,418 iterations. On r15's global routes, in a session of its own (4 threads, ``repair_timing
+-setup -repair_tns 100`` with the flow's constraints), it went fast while the worst paths were few:
+
+::
+
+       Iter   | Removed | Resized | Inserted | Cloned |  Pin  |   Area   |    WNS
+           0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -134.608
+          10* |       0 |       8 |        0 |      0 |     1 |    +0.0% |  -59.469
+          49* |       0 |      39 |       10 |      0 |     5 |    +0.0% |  -36.967
+         550* |       1 |     329 |       45 |      2 |    19 |    +0.0% |  -32.136
+
+The 550 iterations took about 9 minutes, and total slack crept on from there (-28.7 ns to -25.0 ns), so the run
+was stopped. ``flow/global_route.tcl`` now runs the stage's repair with the total-slack phase bounded to the worst
+tenth of the endpoints. r15 itself was detail-routed from its unrepaired global routes, which had been started
+before this result.
+
+Detailed routing
+----------------
+
+Ten threads, the router's own pass limit (64). The first pass:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 33648.
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Metal Spacing      235      0    782      0    594      0    447      0    118      0   1804      0      1
+    Recheck             26      0   6512      0   3919      0    926      0    141      0      8      0      0
+    Short                0      1   2273     57    860      8    350     17     92     18     93     11     36
+    eolKeepOut           0      0   9987      0    627      0    805      0     79      0    185      0     24
+    [INFO DRT-0267] cpu time = 09:56:39, elapsed time = 01:04:01, memory = 40319.08 (MB), peak = 42250.02 (MB)
+
+Against r10 (12 threads: 32,337 violations, 51 minutes, 42.6 GB), two fewer threads saved no memory and cost 13
+minutes, so the router's memory does not follow its thread count here. Most first-pass violations lie on M2, where
+the rails and the cell pins' end-of-line keep-outs meet.
+
+Flavour-only ECO (dropped)
+--------------------------
+
+Routing the nets of an ECO's new and resized cells costs the router a pass over the whole block, so a round that
+only swaps threshold-voltage flavours, which share every pin shape, was tried on r10's routed database: walk the
+failing setup paths at SS and swap their cells to SLVT while the hold slack through them stays above 10 ps, then
+walk the hold paths at FF and swap to RVT while the setup slack allows. The resizer's own flavour move crashed on
+the extracted parasitics (signal 11), and so did reading the returned paths after the first swap, until they were
+read out before any swap. A single swap gave sane figures (r10's worst path from -220.8 ps to -215.9 ps), but over
+a pass the session's worst slack swung after every fifty swaps:
+
+::
+
+    before -220.8 97.6            (worst setup at SS, at FF, ps)
+    after 50 swaps: -1183.7 -824.2
+    after 200 swaps: -747.6 -470.0
+    after 700 swaps: -613.8 -354.4
+    final -456.8 -262.7
+
+With the extracted parasitics read, ``replace_cell`` leaves the session's timing of the touched nets unreliable, so
+the choices of such a round could not be trusted. The script was dropped, and the ECO stage keeps the resizer's
+sizing round with its routing.

@@ -110,33 +110,46 @@ Closed, with the run that shows it:
   pass-through's two cycles, cycle-exact against the RTL), chain fanout, SLVT share, stage slack on extracted
   parasitics, the floorplan and scan targets, and the clock report (insertion delay, skew, port registers, SRAM
   hold at FF, utilization).
-- Hand-off views of run r10 (`make views`): GDS, abstract, slow and fast timing models, netlist, SPEF and SDC.
+- Hand-off views (`make views`, one OpenROAD session a corner, without input drivers) and their read-back
+  (`make views-check`): on run r10 the abstract's size, all 1,316 RTL port bits on the abstract and both timing
+  models, and the models' setup and hold at the port registers (within 0.01 ps of the block's own timing) pass;
+  see Open for clock-to-output. The integration notes (`doc/integration.rst`) carry r10's figures.
+- Timing repair stages: repair on global-route parasitics (`flow/global_route.tcl`) and a scripted ECO stage on the
+  routed database with extracted parasitics read per corner (`make eco`, `flow/eco.tcl`), which `make final` reads.
 - RTL freeze at `eafd60a` (above).
 
 Open (every sign-off miss stands in `signoff/pending` with its figure):
 
 - Sign-off verdict of run r10: SIGNOFF FAIL. The checks left open are slack, clocks, electrical, routing, lvs,
-  drc and ir (rtl passed on its own run once the registers that synthesis left out were listed); the others that failed (gatesim, equiv, structure, crossings, placement, macros, grid,
-  antenna, power, corners, parasitics, record) failed only because their rows of the earlier pending list had
-  nothing left to fail under, and those rows are gone.
-- Timing: setup -220.8 ps and hold -129.4 ps after extraction (r10). Most of it came from global routing sending
-  clock and SRAM read-data nets round the macros; with M5 to M7 at 0.1 (committed after r10) r09's tree reads
-  -44.1 ps and -38.4 ps at global routing (r13), which still has to be detail-routed. What is left lies between
-  leaves of one gated lane tree, so the clock tree still needs a structure of its own (a trunk per region, the
-  estimate output's leaves moved early: 136 port registers outside the window). Timing repair after routing, as
-  a scripted ECO stage on extracted parasitics, is not written.
-- Detailed routing: run r10 stopped after four passes (`FLOW_ROUTE_PASSES=4`) with six violations, two of them
-  M3 shorts to VDD that LVS reports. The flow's default is the router's own 64 passes. Rerunning the router on
-  the routed database went into a full first pass (17.8 GB three minutes in) and was stopped, so that is no
-  repair stage.
-- Power grid: M8 straps and V8 via arrays break M8.S.1 (178) and V8.S.1-2 (90); VSS drops 3.05%.
+  drc and ir. Run r15, which carries the fixes below, is being detail-routed; no sign-off run has judged it yet.
+- Timing: setup -220.8 ps and hold -129.4 ps after extraction (r10). Run r15's tree, with every wide clock gate
+  copied per region, reads -1.9 ps and +2.1 ps after the tree but -134.6 ps and -37.6 ps at global routing, the
+  loss in the lanes' long data wires. Repair at global routing took r15's worst slack to -32.1 ps in an experiment
+  (`flow/global_route.tcl` now runs it; r15 was routed before). The ECO stage took r10 from -220.8 ps to -45.7 ps of
+  setup and hold at FF from -129.4 ps to -44.3 ps before its routing (estimates); its detailed routing of the
+  touched nets costs a pass over the whole block (about an hour at 12 threads, about 30 GB) and has not yet
+  completed on any run. A flavour-only ECO (threshold-voltage swaps, which need no routing) was tried on r10 and
+  dropped: after `replace_cell` on the SPEF-annotated block the session's worst slack swung between -1,184 ps and
+  -457 ps, so its choices could not be trusted (runs/r15_outline_grid_gate_copies.rst).
+- Clock tree: 76 port registers outside the 40.7 ps window after r15's tree (worst +77.7 ps, estimate output), and
+  the gate balancing does not settle (its passes moved 170, 104 and 104 gates), which cost 5,404 hold buffers.
+- Detailed routing: r10 stopped after four passes with six violations, two of them M3 shorts to VDD. r15 runs to
+  the router's own limit; its first pass took 64 minutes at 10 threads with 33,648 violations (M2 end-of-line
+  keep-outs 9,987, rechecks 6,512, shorts 2,273) and peaked at 42.3 GB, so ten threads saved no memory against
+  r10's twelve (42.6 GB) and the 40 GB and two-hour aim is not met.
+- Power grid: r15 moves the M8 straps 75 nm clear of the stacks (r10: 35 nm, 178 M8.S.1 and 90 V8.S.1-2) and adds
+  M9 straps at the row ends where r10's VSS drop (3.05%) sat. Neither is judged by sign-off yet.
 - Scan enable: in r10 its port net has 6.5 ns of slew and its 32-load leaf nets about 0.4 ns against 0.32 ns. The
-  flow now reads the test controls free (`constraints/flow.sdc`), and run r14's placement has 17 slew violations
-  at SS instead of 2,320 (runs/r14_free_test_controls.rst). Its tree, though, spread the register arrivals to
-  654 ps, and r14 reads -142.5 ps setup and -35.5 ps hold at global routing (r13: -44.1 and -38.4 ps on r09's
-  tree); it is not routed.
-- The design has about 119,000 cells against the plan's 50,000. Each filter lane alone is about 13,500 cells. Two
+  flow reads the test controls free (`constraints/flow.sdc`) since r14, whose placement has 17 slew violations at
+  SS instead of 2,320; the shift-mode path from `rst_ring_n` (-322.2 ps in r10's sign-off) reads +243 ps at r14's
+  global routing. Sign-off has not judged them yet.
+- Views read-back: the timing models' clock-to-output at the port registers reads up to 11.7 ps (SS) and 5.3 ps
+  (FF) later than the block's own timing, so `make views-check` fails on r10; the cause is not found.
+- The design has about 123,000 cells against the plan's 50,000. Each filter lane alone is about 13,500 cells. Two
   lanes would come nearest 50,000 cells but miss the throughput goal, so the lane count stays at four.
+- `make signoff` has not been run as one command from a clean checkout. From r15's stage times, the flow alone
+  (synthesis to global routing 98 minutes, detailed routing about three and a half hours, the ECO and final stages
+  on top) leaves no room for the sign-off run within the 5 h 30 min aim.
 
 Mutant survivors (signoff `mutants` on the RTL of `eafd60a`):
 
