@@ -180,7 +180,32 @@ Ten threads, the router's own pass limit (64). The first pass:
     [INFO DRT-0267] cpu time = 09:56:39, elapsed time = 01:04:01, memory = 40319.08 (MB), peak = 42250.02 (MB)
 
 Against r10 (12 threads: 32,337 violations, 51 minutes, 42.6 GB), two fewer threads saved no memory and cost 13
-minutes, so the router's memory does not follow its thread count here. Most first-pass violations lie on M2, where
+minutes, so the router's memory does not follow its thread count here. The later passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations
+     - Wall time (min)
+   * - 1
+     - 33,648
+     - 64
+   * - 2
+     - 3,948
+     - 80
+   * - 3
+     - 2,540
+     - 35
+   * - 4
+     - 89
+     - 23
+   * - 5 and 6
+     - 14, 14
+     - under 1 each
+
+Peak memory 43.3 GB. At 08:54, three hours and 45 minutes after the stage began, the router was still working on
+the last 14 violations. Most first-pass violations lie on M2, where
 the rails and the cell pins' end-of-line keep-outs meet.
 
 Flavour-only ECO (dropped)
