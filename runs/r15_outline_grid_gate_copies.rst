@@ -204,8 +204,78 @@ minutes, so the router's memory does not follow its thread count here. The later
      - 14, 14
      - under 1 each
 
-Peak memory 43.3 GB. At 08:54, three hours and 45 minutes after the stage began, the router was still working on
-the last 14 violations. Most first-pass violations lie on M2, where
+Passes 6 to 64 took the count from 14 to 1 and no further. The router stopped at its limit after 3 h 41 min
+(33 h 28 min of CPU), peak 43.3 GB, with one violation left:
+
+::
+
+    violation type: Metal Spacing
+        srcs: net:u_estimate_output.u_estimate1.read_data\[0\] inst:u_estimate_output.u_estimate0.u_macro
+        bbox = (279.1440, 44.1600) - (279.1680, 44.2080) on Layer M4
+
+The two estimate buffers stand stacked and abut at y = 44.16 um, and estimate buffer 1's lowest pin on M4 lies
+within spacing of estimate buffer 0's top edge. The router has no room to move that pin's wire, so the fix is a
+gap between the two macros in the floorplan, which no run has tried yet.
+
+Final stage
+-----------
+
+The final stage ran on the routed database without the ECO round (by hand, ``do-6_1_fill do-6_1_fill.sdc
+do-6_final.sdc do-6_report do-gds``), because the ECO's detailed routing could not finish within this session.
+With extracted parasitics (the ECO stage's own report, one SPEF read per corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r10
+     - r15
+   * - Setup WNS at SS (ps)
+     - -220.8
+     - -115.8
+   * - Setup TNS at SS (ns)
+     - -22.1
+     - -3.6
+   * - Hold WNS at FF (ps)
+     - -129.4
+     - -40.4
+   * - Hold TNS at FF (ns)
+     - -15.3
+     - -5.5
+   * - ``clk_core`` register arrivals at SS (ps)
+     - 299.8 to 548.1
+     - 321.6 to 499.9 (mean 371.1)
+   * - Port registers outside 40.7 ps
+     - 136
+     - 73 (70 of the estimate output, worst +71.3 ps)
+   * - SRAM clocks at SS (ps)
+     - 328.9 to 373.9
+     - 318.6 to 341.0
+   * - Worst SRAM input hold at FF (ps)
+     - -3.9
+     - -15.5 (window 2), -6.8 (window 3), -5.8 (estimate buffer 1)
+
+Stage slack with extracted parasitics (``stage_slack.tcl``): window stage 0 +78.5 ps (r10 -64.8), lane stages 4 to 8
+-5.0, -57.9, -115.8, +5.6 and -10.8 ps (r10 stage 5 to 8: -112.9, -215.9, -28.4, -86.4), phase loop -2.2 ps.
+Chain fanout, SLVT share (10.8% of 136,740 cells) and the floorplan and scan targets (utilization 57.6%) pass.
+
+ECO estimate
+------------
+
+The ECO stage's repair, run on r15's routed database up to legalisation and stopped there (its detailed routing
+would have needed another hour and more), reads:
+
+::
+
+    round 1 before slow setup_wns_ps -115.8 setup_tns_ps -3562.3 hold_wns_ps -35.1 hold_tns_ps -2867.9
+    round 1 before fast setup_wns_ps 174.4 setup_tns_ps 0.0 hold_wns_ps -40.4 hold_tns_ps -5453.3
+    round 1 step repair_setup           145 s    5.6 GB
+    round 1 step repair_hold            174 s    5.6 GB
+    round 1 repaired slow setup_wns_ps -0.3 setup_tns_ps -0.3 hold_wns_ps 10.4 hold_tns_ps 0.0
+    round 1 repaired fast setup_wns_ps 173.7 setup_tns_ps 0.0 hold_wns_ps -1.1 hold_tns_ps -1.1
+
+The repaired figures use global-route estimates for the nets that repair touched, so they are estimates until the
+round's routing has run. Most first-pass violations lie on M2, where
 the rails and the cell pins' end-of-line keep-outs meet.
 
 Flavour-only ECO (dropped)
