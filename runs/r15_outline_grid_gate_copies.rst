@@ -300,3 +300,44 @@ a pass the session's worst slack swung after every fifty swaps:
 With the extracted parasitics read, ``replace_cell`` leaves the session's timing of the touched nets unreliable, so
 the choices of such a round could not be trusted. The script was dropped, and the ECO stage keeps the resizer's
 sizing round with its routing.
+
+Sign-off checks
+---------------
+
+``signoff run`` ran on r15's final database and GDS (``-D work=`` r15's flow folder) in two parts, each with its own
+output folder: the layout and timing checks (``--only lock,placement,macros,grid,routing,antenna,power,ir,corners,
+parasitics,slack,clocks,electrical,goals``) and the decks (``--only drc,lvs``), six jobs each. The function and logic
+checks were not run on r15, and no ``--record`` was written, since the run is not whole.
+
+::
+
+    PASS  placement    4 of 4 items passed, 81 s
+    PASS  grid         7 of 7 items passed, 112 s
+    PASS  macros       11 of 11 items passed, 803 s
+    OPEN  electrical   6 of 13 items passed, 915 s
+    PASS  parasitics   3 of 3 items passed, 919 s
+    OPEN  slack        28 of 36 items passed, 924 s
+    PASS  corners      11 of 11 items passed, 925 s
+    PASS  power        4 of 4 items passed, 1029 s
+    FAIL  ir           2 of 3 items passed, 1595 s
+            fail pending/*: nothing fails under the pending row hanoi_chest:ir: remove the row
+    FAIL  lvs          7 of 8 items passed, 376 s
+            fail pending/*: nothing fails under the pending row hanoi_chest:lvs: remove the row
+    FAIL  drc          3 of 4 items passed, 1558 s
+            fail pending/*: nothing fails under the pending row hanoi_chest:drc: remove the row
+            note: 52960 markers lie in 17 rules that stock blocks break too, and are not judged
+
+IR, LVS and DRC failed only on their stale pending rows, which are removed: the grid's M8 and V8 spacing misses are
+gone, and the static drop reads 1.29% on VSS (9.0 mV at ``clkbuf_2_3_0_clk_core``) and 1.54% on VDD (r10: 3.05% and
+1.81%). VDD lies 0.04 points over the block's own budget of 1.5% from the specification. The shift-mode setup from
+``rst_ring_n`` fell from -322.2 ps to -3.1 ps (4 endpoints), since the flow now times that path.
+
+Still failing: setup -115.8 ps in func at SS (203 endpoints, lane stage 6); hold -35.1 ps at SS and -40.4 ps at FF on
+lane scan paths (QN to SI of the next register, 269 and 634 endpoints); 231 pins over the slew limit at SS (worst
+0.398 ns against 0.32 ns at lane data pins) and 21 scan ports (``scan_in``, ``scan_out``) that meet logic with no
+buffer. The scan chains are stitched after global placement, once the port buffers are in, so the stitch connects
+those ports to the first and last scan flip-flops directly; the stitch has to buffer them, which no run has tried.
+
+Own scripts on r15's final database: scan shift through all 17 chains PASS; netlist latency PASS (both bad cases
+fail as expected, 639 s); chain fanout, SLVT share and the floorplan and scan targets PASS; stage slack and the
+clock report as above.

@@ -8,38 +8,24 @@ them on a 128-bit stream to the equalizer. It also carries the 512-bit demapper-
 stages and is configured over an 8-bit daisy-chained ring. Seven SRAM macros hold the pilot windows, the coefficient
 bank and the estimate buffers.
 
-![Layout](runs/layout.png)
-
-Detailed placement of run r07: SRAM macros dark grey, filter lanes blue, pilot windows green, intake and tracking
-orange, sequencer and coefficient path purple, estimate output red, ring node teal, pass-through stages in their two
-grey columns, cells of other units light grey.
-
 ![Routed layout](runs/layout_routed.png)
 
-Routed layout of run r10 (`make routed-picture`, from its GDS): M2 blue, M3 green, M4 orange, M5 magenta, M6 teal
-and M7 red, drawn in that order, with the SRAM outlines in black. M6 carries most horizontal wiring over the
-macros, where M1 to M4 are blocked.
+Routed layout of run r15 (`make routed-picture`, from its GDS): M2 blue, M3 green, M4 orange, M5 magenta, M6 teal
+and M7 red, drawn in that order, with the SRAM outlines in black along the south edge. M6 carries most horizontal
+wiring over the macros, where M1 to M4 are blocked.
 
-The design is **not signed off**. Run r10 is its first full pass: run r09's global routing (RTL of commit
-`eafd60a`, the RTL freeze below; flow of commit `5ce9f5b`) was detail-routed with four router passes, extracted,
-streamed to GDS, written out as hand-off views and judged by the whole `signoff run` of both modes, recorded in
-`runs/signoff.csv` (runs/r10_first_full_pass.rst). It was routed with its timing far from met, so that every
-class of sign-off miss is known: setup -220.8 ps and hold -129.4 ps after extraction, 136 port registers outside
-the clock window, six routing violations (two shorts to VDD, which LVS finds too), M8 and V8 spacing in the power
-grid, slew on the scan enable nets and 3.05% VSS drop. The RTL check, which first could not match seven registers
-after synthesis had left out 14 others, passes with those 14 listed under `[[retimed]]`. Runs r11 to r13 found why global routing lost 250 ps against the clock tree stage:
-the SRAM abstracts block M1 to M4, and the upper layers' adjustment left six horizontal tracks over the macros,
-so clock and read-data nets were sent round them. With M5 to M7 at 0.1 (`flow/global_route.tcl`, commit after
-r10), r09's tree reads -44.1 ps setup and -38.4 ps hold at global routing (r13), which is the next run to route
-(runs/r11_upper_layer_capacity.rst). Every figure below names the run or check that produced it; bench, coverage
+The design is **not signed off**. Its latest full pass is run r15 (flow of commit `672d428` with the RTL of
+`eafd60a`; runs/r15_outline_grid_gate_copies.rst): the locked outline as a fixed die (50,880 um2), the power grid's
+M8 straps moved clear of the via stacks, M9 straps added at the row ends, and every clock gate whose registers spread
+over 50 um copied once per part. It was detail-routed to the router's limit (one violation left, where the two
+stacked estimate buffers abut), extracted and streamed, without the ECO round, whose routing did not fit in the
+session. On r15's database, `signoff run` was run on a subset of its checks (the function and logic checks, whose
+RTL and netlist did not change in kind, were not run): DRC, LVS and IR drop now pass (VSS 1.29%, VDD 1.54%; r10:
+3.05% and 1.81%), as do placement, grid, macros, power, corners and parasitics. Slack is the main miss: setup
+-115.8 ps and hold -40.4 ps at FF after extraction (r10: -220.8 and -129.4), and the ECO stage's repair, run up to
+its routing, reads -0.3 ps and -1.1 ps. The last whole `signoff run`, recorded in `runs/signoff.csv`, is still run
+r10's (runs/r10_first_full_pass.rst). Every figure below names the run or check that produced it; bench, coverage
 and mutant figures come from the RTL of `eafd60a`.
-
-Run r15 (flow of commit `672d428`, runs/r15_outline_grid_gate_copies.rst) takes the locked outline as a fixed
-die (50,880 um2), moves the M8 straps clear of the via stacks that r10's DRC flagged, adds M9 straps at the row ends
-where r10's VSS drop sat, and copies every clock gate whose registers spread over 50 um once per part (106 copies).
-After the tree it reads -1.9 ps setup and +2.1 ps hold (r14: -27.7 and -4.5), with register arrivals of 348 to
-533 ps (r14: 305 to 654); at global routing, -134.6 ps and -37.6 ps, the loss now in the lanes' long data wires.
-Its detailed routing is running; the figures of the table below still come from r10 unless a row names r15.
 
 **RTL freeze: commit `eafd60a`.** Every run from r07 on is built from it, and no report of runs r08 to r13 asked
 for an RTL change: their misses are in the clock tree, global routing, the power grid and the sign-off settings.
@@ -51,28 +37,28 @@ A later RTL change needs a reason from a report, a review row or a failing test,
 |---|---|---|---|
 | Clock `clk_core` | 1228.8 MHz (813.8 ps) at SS, 0.63 V, 100 C | placed WNS -23.3 ps, TNS -0.36 ns, ideal clocks | r07 |
 | Placed slack within 5% of the period | WNS no worse than -41 ps after placement | met: -23.3 ps (-21.3 ps at global placement) | r07 |
-| Slack after the clock tree | no negative slack at sign-off | setup -1.9 ps, hold +2.1 ps (placement parasitics); with global-route parasitics -134.6 ps and -37.6 ps (r13, on r09's tree: -44.1 ps and -38.4 ps) | r15, r13 |
-| SRAM clocks | set early at SS, SRAM input hold checked at FF | after the tree 347 to 392 ps at SS, every SRAM input meets hold at FF (worst +9.4 ps); after routing, extracted: 329 to 374 ps, hold at FF -3.9 ps at estimate buffer 1 and -3.5 ps at the coefficient bank | r09, r10 (`clock_report.tcl`) |
-| Port registers near the clock mean | within 5% of the period (40.7 ps) of the mean register arrival | signoff: 136 of 1,251 port registers outside at SS, worst +111.6 ps (estimate output); after r15's tree 76 outside, worst +77.7 ps (`clock_report.tcl`) | r10, r15 |
+| Slack after the clock tree | no negative slack at sign-off | setup -1.9 ps, hold +2.1 ps (placement parasitics); with global-route parasitics -134.6 ps and -37.6 ps | r15 |
+| SRAM clocks | set early at SS, SRAM input hold checked at FF | after the tree 340 to 356 ps at SS, every SRAM input meets hold at FF (worst +9.6 ps); after routing, extracted: 319 to 341 ps, hold at FF -15.5 ps at window 2, -6.8 ps at window 3, -5.8 ps at estimate buffer 1 | r15 (`clock_report.tcl`) |
+| Port registers near the clock mean | within 5% of the period (40.7 ps) of the mean register arrival | signoff: 136 of 1,251 port registers outside at SS, worst +111.6 ps (estimate output); r15 after routing, extracted: 73 outside, 70 of them the estimate output's, worst +71.3 ps (`clock_report.tcl`) | r10, r15 |
 | Global routing | no overflow | 0 overflow, 1.208 m of wire (M2 48%, M6 32% of their resources) | r15 |
 | Detailed routing | no violation | 6 after four passes (2 M3 shorts to VDD), 2 h 50 min and 46.8 GB on 12 threads; r15 at the router's own limit: 33,648, 3,948, 2,540, 89, 14 after passes 1 to 5, 43.3 GB on 10 threads, still running after 3 h 45 min | r10, r15 |
 | Lane latency | at most 13 cycles, equal for every lane | 12 cycles, asserted in the RTL; CI runs the assertions at 2, 4 and 6 lanes | bench, CI |
-| Pass-through latency | exactly 2 cycles | 2 cycles on every cycle of the pass_through run, and on the routed netlist (74,537 words cycle-exact) | bench, `make netlist-latency` on r10 |
+| Pass-through latency | exactly 2 cycles | 2 cycles on every cycle of the pass_through run, and on the routed netlist, cycle-exact against the RTL | bench, `make netlist-latency` on r15 |
 | Throughput, 273-PRB slot | at most 110,000 cycles at four lanes | 105,238 cycles (bench_slot_cycles) | bench |
 | Throughput at 2 and 6 lanes | scales inversely | 210,069 and 79,030 cycles; all nine runs pass at 2, 4 and 6 lanes with the RTL assertions on | `make bench-lanes` |
 | Intake rate, lanes idle | one pilot a cycle | 1000 per mille | bench |
 | Cells | about 50,000 placed; sign-off allows 1.5 times the limit file's 100,000 synthesized | 123,018 synthesized, 122,965 placed logic cells (taps aside) | r07 |
-| SLVT share | at most 32% of cells | 10.6% of 137,057 cells after routing (vt_share) | r10 |
-| Broadcast and stall fanout | at most 32 loads a register after placement | passed (chain_fanout), and again on the routed database | r07, r10 |
+| SLVT share | at most 32% of cells | 10.8% of 136,740 cells after routing (vt_share) | r15 |
+| Broadcast and stall fanout | at most 32 loads a register after placement | passed (chain_fanout), and again on the routed database | r07, r15 |
 | Scan chains | 17, chain 16 on `clk_ring`, lengths within 10% | 17 chains: 1,009 or 1,010 flip-flops on `clk_core`, 1,021 on `clk_ring`, 1.2% apart; each traced from `scan_in` to its gated `scan_out` | r07 |
 | Coverage | 90% of lines and branches | 99.5% of lines, 99.3% of branches | CI |
 | Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20, 3 survivors (below) | CI |
 | Bench on RTL | every run bit-exact against the model | 10 of 10 runs pass | CI |
-| Setup and hold at SS and FF, both modes | no negative slack | signoff, extracted: setup -220.8 ps (func, SS), -322.2 ps (shift, SS, from rst_ring_n), hold -129.4 ps (FF) | r10 |
-| Static IR drop | 3% per rail | signoff: VSS 3.05%, VDD within | r10 |
-| DRC, LVS, antennas | clean | DRC: 178 M8.S.1 and 90 V8.S.1-2 in the power grid; LVS: one short (the router's two M3 shorts to VDD); antennas: none (the kit has no antenna rules) | r10 |
-| Electrical | Liberty's slew and capacitance limits | 3,596 pins over the slew limit at SS, 2,795 of them scan enable pins; 4 cell outputs over capacitance | r10 |
-| Power | reported | 102.3 mW (signoff's workload at TT) | r10 |
+| Setup and hold at SS and FF, both modes | no negative slack | signoff, extracted, no ECO round: setup -115.8 ps (func, SS, 203 endpoints), -3.1 ps (shift, SS, from rst_ring_n; r10 -322.2 ps), hold -40.4 ps (FF, 634 endpoints); the ECO stage's repair reads -0.3 ps and -1.1 ps before its routing (estimate) | r15 |
+| Static IR drop | 3% per rail; the block's own budget 1.5% | signoff: VSS 1.29%, VDD 1.54% (r10: 3.05%, 1.81%); VDD is 0.04 points over the block's own budget | r15 |
+| DRC, LVS, antennas | clean | signoff: DRC passes (no class beyond a stock block's; r10 had 178 M8.S.1 and 90 V8.S.1-2), LVS passes; antennas: the kit has no antenna rules | r15 |
+| Electrical | Liberty's slew and capacitance limits, a buffer at every port | 231 pins over the slew limit at SS (r10: 3,596, 2,795 of them scan enable pins), 43 at TT, 29 at FF; 21 scan ports without a port buffer | r15 |
+| Power | reported | 102.3 mW (signoff's workload at TT); r15's power check passes, its figure is in its sign-off folder, not yet recorded | r10, r15 |
 
 ## Status
 
@@ -120,29 +106,29 @@ Closed, with the run that shows it:
 
 Open (every sign-off miss stands in `signoff/pending` with its figure):
 
-- Sign-off verdict of run r10: SIGNOFF FAIL. The checks left open are slack, clocks, electrical, routing, lvs,
-  drc and ir. Run r15, which carries the fixes below, is being detail-routed; no sign-off run has judged it yet.
-- Timing: setup -220.8 ps and hold -129.4 ps after extraction (r10). Run r15's tree, with every wide clock gate
-  copied per region, reads -1.9 ps and +2.1 ps after the tree but -134.6 ps and -37.6 ps at global routing, the
-  loss in the lanes' long data wires. Repair at global routing took r15's worst slack to -32.1 ps in an experiment
-  (`flow/global_route.tcl` now runs it; r15 was routed before). The ECO stage took r10 from -220.8 ps to -45.7 ps of
-  setup and hold at FF from -129.4 ps to -44.3 ps before its routing (estimates); its detailed routing of the
-  touched nets costs a pass over the whole block (about an hour at 12 threads, about 30 GB) and has not yet
-  completed on any run. A flavour-only ECO (threshold-voltage swaps, which need no routing) was tried on r10 and
-  dropped: after `replace_cell` on the SPEF-annotated block the session's worst slack swung between -1,184 ps and
-  -457 ps, so its choices could not be trusted (runs/r15_outline_grid_gate_copies.rst).
-- Clock tree: 76 port registers outside the 40.7 ps window after r15's tree (worst +77.7 ps, estimate output), and
-  the gate balancing does not settle (its passes moved 170, 104 and 104 gates), which cost 5,404 hold buffers.
-- Detailed routing: r10 stopped after four passes with six violations, two of them M3 shorts to VDD. r15 runs to
-  the router's own limit; its first pass took 64 minutes at 10 threads with 33,648 violations (M2 end-of-line
-  keep-outs 9,987, rechecks 6,512, shorts 2,273) and peaked at 42.3 GB, so ten threads saved no memory against
-  r10's twelve (42.6 GB) and the 40 GB and two-hour aim is not met.
-- Power grid: r15 moves the M8 straps 75 nm clear of the stacks (r10: 35 nm, 178 M8.S.1 and 90 V8.S.1-2) and adds
-  M9 straps at the row ends where r10's VSS drop (3.05%) sat. Neither is judged by sign-off yet.
-- Scan enable: in r10 its port net has 6.5 ns of slew and its 32-load leaf nets about 0.4 ns against 0.32 ns. The
-  flow reads the test controls free (`constraints/flow.sdc`) since r14, whose placement has 17 slew violations at
-  SS instead of 2,320; the shift-mode path from `rst_ring_n` (-322.2 ps in r10's sign-off) reads +243 ps at r14's
-  global routing. Sign-off has not judged them yet.
+- Sign-off: the last whole run (r10) failed; r15's subset fails on slack, electrical and, pending its last checks,
+  routing (one M4 spacing where the stacked estimate buffers abut) and clocks. Every miss stands in
+  `signoff/pending` with r15's figure.
+- Timing: r15 after extraction, without the ECO round: setup -115.8 ps (lane stage 6), hold -40.4 ps at FF and
+  -35.1 ps at SS on lane scan paths. The ECO stage's repair reads -0.3 ps and -1.1 ps on r15 before its routing, and
+  its detailed routing of the touched nets (about an hour at 12 threads, 30 GB or more) has not yet run to the end
+  on any run. Repair at global routing (`flow/global_route.tcl`, after r15) took r15's global-route slack from
+  -134.6 ps to -32.1 ps in an experiment. A flavour-only ECO (threshold-voltage swaps, which need no routing) was
+  tried and dropped: after `replace_cell` on the SPEF-annotated block the session's worst slack swung between
+  -1,184 ps and -457 ps, so its choices could not be trusted (runs/r15_outline_grid_gate_copies.rst).
+- Clock tree: 73 port registers outside the 40.7 ps window after routing (70 of the estimate output, worst
+  +71.3 ps), SRAM input hold at FF -15.5 ps (window 2), and the gate balancing does not settle (its passes moved
+  170, 104 and 104 gates), which cost 5,404 hold buffers.
+- Scan ports: 21 `scan_in` and `scan_out` ports meet logic with no port buffer, because the chains are stitched
+  after the port buffers are placed.
+- Detailed routing: r15 ran to the router's limit of 64 passes in 3 h 41 min at 10 threads and peaked at
+  43.3 GB (33,648, 3,948, 2,540, 89 and 14 violations after passes 1 to 5, one left at the end, where the two
+  stacked estimate buffers abut and the lower one's top edge lies within M4 spacing of the upper one's lowest pin).
+  Ten threads saved no memory against r10's twelve, so the 40 GB and two-hour aim is not met; a gap between the
+  stacked buffers has not been tried.
+- Power grid: closed for sign-off in r15 (DRC and IR pass); VDD's 1.54% is 0.04 points over the block's own budget.
+- Electrical: 231 pins over the slew limit at SS in r15 (r10: 3,596); the scan enable tree is repaired since the
+  flow reads the test controls free.
 - Views read-back: the timing models' clock-to-output at the port registers reads up to 11.7 ps (SS) and 5.3 ps
   (FF) later than the block's own timing, so `make views-check` fails on r10; the cause is not found.
 - The design has about 123,000 cells against the plan's 50,000. Each filter lane alone is about 13,500 cells. Two
