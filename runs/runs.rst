@@ -177,14 +177,14 @@ count (buffers and ties included) and the placed instance count (taps and repair
      - 312.4 x 156.3
    * - r15
      - ``eafd60a``
-     - global routing (fixed outline, grid fixes, clock gate copies); detailed routing running
+     - final and GDS without the ECO round (fixed outline, grid fixes, clock gate copies)
      - 123,018
-     - 57.6% of the core after the tree
-     - -21.2 after placement, -1.9 after the tree (-134.6 at global routing)
-     - -0.31 after placement (-10.5 at global routing)
-     - +2.1 after the tree (-37.6 at global routing)
+     - 57.6% of the core after routing
+     - -21.2 after placement, -1.9 after the tree, -134.6 at global routing, -115.8 extracted
+     - -0.31 after placement, -10.5 at global routing, -3.6 extracted
+     - +2.1 after the tree, -37.6 at global routing, -40.4 extracted (FF)
      - 0 at global routing
-     - not yet routed
+     - 1 router violation after 64 passes; signoff DRC passes
      - 312.4 x 156.3
 
 Hold figures before the tree are those of the SRAM inputs, which the clock tree stage repairs. Runs r01 and r02 were made with the flow
