@@ -332,6 +332,17 @@ gone, and the static drop reads 1.29% on VSS (9.0 mV at ``clkbuf_2_3_0_clk_core`
 1.81%). VDD lies 0.04 points over the block's own budget of 1.5% from the specification. The shift-mode setup from
 ``rst_ring_n`` fell from -322.2 ps to -3.1 ps (4 endpoints), since the flow now times that path.
 
+The clock check, last of the layout part to end:
+
+::
+
+    OPEN  clocks       11 of 16 items passed, 2807 s
+            fail port_skew/func/SS/clk_core: 0.060943 ns (at most 0.04069), u_estimate_output.est_data[115]$_DFF_P_/CLK
+                 at 0.4057, mean 0.3448; 66 of 1250 port registers over
+            fail slew/func/TT: 107.46 ps (at most 60), u_offset_unit.split_ramp_high[8]$_DFF_P_/CLK; 27 of 17179 pins over
+
+Against r10 (136 port registers outside, worst +111.6 ps; clock slew 161.6 ps on 47 pins), both halved.
+
 Still failing: setup -115.8 ps in func at SS (203 endpoints, lane stage 6); hold -35.1 ps at SS and -40.4 ps at FF on
 lane scan paths (QN to SI of the next register, 269 and 634 endpoints); 231 pins over the slew limit at SS (worst
 0.398 ns against 0.32 ns at lane data pins) and 21 scan ports (``scan_in``, ``scan_out``) that meet logic with no
