@@ -341,7 +341,20 @@ The clock check, last of the layout part to end:
                  at 0.4057, mean 0.3448; 66 of 1250 port registers over
             fail slew/func/TT: 107.46 ps (at most 60), u_offset_unit.split_ramp_high[8]$_DFF_P_/CLK; 27 of 17179 pins over
 
-Against r10 (136 port registers outside, worst +111.6 ps; clock slew 161.6 ps on 47 pins), both halved.
+Against r10 (136 port registers outside, worst +111.6 ps; clock slew 161.6 ps on 47 pins), both halved. The
+routing check found the router's one leftover violation and nothing else:
+
+::
+
+    OPEN  routing      4 of 5 items passed, 2972 s
+            fail rules/Metal_Spacing/M4: 1 in .../routing/violations.txt: inst:u_estimate_output.u_estimate0.u_macro
+                 and u_estimate_output.u_estimate1.read_data[0] at 279.156 44.184 um
+    ERROR goals        1 of 2 items passed, 0 s
+            error bench_slot_cycles: this run measured no figure bench_slot_cycles
+    figures: die_area_um2=50879 core_area_um2=48836 cell_area_um2=19509 wire_length_um=9.7277e+05 power_mw=103.01
+             period_ns=0.8138 setup_slack_ns=-0.11577 hold_slack_ns=-0.040396
+
+The goals error comes from the subset itself, which ran no bench; the die area goal passes.
 
 Still failing: setup -115.8 ps in func at SS (203 endpoints, lane stage 6); hold -35.1 ps at SS and -40.4 ps at FF on
 lane scan paths (QN to SI of the next register, 269 and 634 endpoints); 231 pins over the slew limit at SS (worst

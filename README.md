@@ -58,7 +58,7 @@ A later RTL change needs a reason from a report, a review row or a failing test,
 | Static IR drop | 3% per rail; the block's own budget 1.5% | signoff: VSS 1.29%, VDD 1.54% (r10: 3.05%, 1.81%); VDD is 0.04 points over the block's own budget | r15 |
 | DRC, LVS, antennas | clean | signoff: DRC passes (no class beyond a stock block's; r10 had 178 M8.S.1 and 90 V8.S.1-2), LVS passes; antennas: the kit has no antenna rules | r15 |
 | Electrical | Liberty's slew and capacitance limits, a buffer at every port | 231 pins over the slew limit at SS (r10: 3,596, 2,795 of them scan enable pins), 43 at TT, 29 at FF; 21 scan ports without a port buffer | r15 |
-| Power | reported | 102.3 mW (signoff's workload at TT); r15's power check passes, its figure is in its sign-off folder, not yet recorded | r10, r15 |
+| Power | reported | 103.0 mW on signoff's workload at TT (60.5 internal, 23.3 switching, 16.6 of it in the clock network, 1.2 leakage; r10: 102.3 mW) | r15 |
 
 ## Status
 
@@ -106,9 +106,10 @@ Closed, with the run that shows it:
 
 Open (every sign-off miss stands in `signoff/pending` with its figure):
 
-- Sign-off: the last whole run (r10) failed; r15's subset fails on slack, electrical and, pending its last checks,
-  routing (one M4 spacing where the stacked estimate buffers abut) and clocks. Every miss stands in
-  `signoff/pending` with r15's figure.
+- Sign-off: the last whole run (r10) failed; r15's subset leaves slack, clocks, electrical and routing (one M4
+  spacing where the stacked estimate buffers abut) open. Its goals check could not judge the bench's slot cycles,
+  since the subset ran no bench; the die area goal (50,879 um2) passes. Every miss stands in `signoff/pending` with
+  r15's figure.
 - Timing: r15 after extraction, without the ECO round: setup -115.8 ps (lane stage 6), hold -40.4 ps at FF and
   -35.1 ps at SS on lane scan paths. The ECO stage's repair reads -0.3 ps and -1.1 ps on r15 before its routing, and
   its detailed routing of the touched nets (about an hour at 12 threads, 30 GB or more) has not yet run to the end
