@@ -41,7 +41,7 @@ A later RTL change needs a reason from a report, a review row or a failing test,
 | SRAM clocks | set early at SS, SRAM input hold checked at FF | after the tree 340 to 356 ps at SS, every SRAM input meets hold at FF (worst +9.6 ps); after routing, extracted: 319 to 341 ps, hold at FF -15.5 ps at window 2, -6.8 ps at window 3, -5.8 ps at estimate buffer 1 | r15 (`clock_report.tcl`) |
 | Port registers near the clock mean | within 5% of the period (40.7 ps) of the mean register arrival | signoff: 66 of 1,250 port registers outside at SS, worst +60.9 ps (estimate output; r10: 136, +111.6 ps); clock slew 107.5 ps at TT on 27 pins against 60 ps (r10: 161.6 ps on 47) | r15 |
 | Global routing | no overflow | 0 overflow, 1.208 m of wire (M2 48%, M6 32% of their resources) | r15 |
-| Detailed routing | no violation | 6 after four passes (2 M3 shorts to VDD), 2 h 50 min and 46.8 GB on 12 threads; r15 at the router's own limit: 33,648, 3,948, 2,540, 89, 14 after passes 1 to 5, 43.3 GB on 10 threads, still running after 3 h 45 min | r10, r15 |
+| Detailed routing | no violation | 1 after the router's 64 passes (M4 spacing where the stacked estimate buffers abut), 3 h 41 min and 43.3 GB on 10 threads (r10: 6 after four passes) | r15 |
 | Lane latency | at most 13 cycles, equal for every lane | 12 cycles, asserted in the RTL; CI runs the assertions at 2, 4 and 6 lanes | bench, CI |
 | Pass-through latency | exactly 2 cycles | 2 cycles on every cycle of the pass_through run, and on the routed netlist, cycle-exact against the RTL | bench, `make netlist-latency` on r15 |
 | Throughput, 273-PRB slot | at most 110,000 cycles at four lanes | 105,238 cycles (bench_slot_cycles) | bench |
