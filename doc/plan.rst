@@ -734,7 +734,7 @@ would start above 56%.
      - Window 3, R0
    * - 209
      - 16.7
-     - Estimate buffers 0 and 1 stacked, MY, back to back with window 3
+     - Estimate buffers 0 and 1 stacked 1.08 um apart, MY, back to back with window 3
    * - 225
      - 25
      - ``estimate_output``, estimate pins

@@ -104,6 +104,55 @@ remove_fillers
 global_route -start_incremental
 step_done open_routes
 
+# Repair slew and capacitance at both corners
+# The resizer warns that it estimates the untouched nets' wires from their global routes (EST-0027); their
+# extracted parasitics stay in use for timing.
+repair_design
+step_done repair_design
+
+# Buffer every port that meets logic directly
+# The scan chains are stitched after the port buffers are placed, so their ports reach a flip-flop's scan input or
+# the test-mode gate of the chain's end. A buffer goes next to the port, on the port's side of the net.
+proc buffer_bare_ports {} {
+  global block
+  set master [[ord::get_db] findMaster $::env(ECO_PORT_BUFFER)]
+  if {$master eq "NULL"} {
+    error "eco: no $::env(ECO_PORT_BUFFER) in the libraries"
+  }
+  set buffered {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+      continue
+    }
+    # The kit's buffers are named BUF and HB; no other cell of it starts so
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set bare 1
+      }
+    }
+    if {!$bare} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set core [$block getCoreArea]
+    set units [$block getDbUnitsPerMicron]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+    set x [expr {min(max($x, [$core xMin] / double($units) + 1.0), [$core xMax] / double($units) - 1.0)}]
+    set y [expr {min(max($y, [$core yMin] / double($units) + 1.0), [$core yMax] / double($units) - 1.0)}]
+    insert_buffer -net [sta::find_net [$net getName]] -buffer_cell $::env(ECO_PORT_BUFFER) -location [list $x $y] \
+      -buffer_name "port_buffer_[regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]"
+    lappend buffered [$bterm getName]
+  }
+  return $buffered
+}
+set buffered_ports [buffer_bare_ports]
+puts $report [format "round %d ports_buffered %d %s" $round [llength $buffered_ports] [join $buffered_ports " "]]
+flush $report
+step_done port_buffers
+
 # Repair setup, then hold, at both corners
 # The resizer keeps the extracted parasitics of nets it leaves alone and estimates the others from global routes.
 # Setup repair only sizes cells and swaps pins. Buffering builds each net's tree from its global route, which
@@ -158,6 +207,42 @@ dict for {name pins} $pins_after {
     lappend touched $name
   }
 }
+# Remove the wires of the nets that the routed input's violations name, so that the router draws them anew
+# The input's report must exist: without it the round could not tell whether it added violations.
+set input_drc $::env(REPORTS_DIR)/$::env(ECO_INPUT)_drc.rpt
+if {![file exists $input_drc]} {
+  error "eco: no routing report $input_drc of the input"
+}
+set stream [open $input_drc]
+set input_violations 0
+set named {}
+foreach line [split [read $stream] "\n"] {
+  if {[string match "violation type:*" $line]} {
+    incr input_violations
+  } elseif {[regexp {^\s*srcs:} $line]} {
+    foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+      lappend named $name
+    }
+  }
+}
+close $stream
+foreach name [lsort -unique $named] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ ""} $name]]
+  }
+  if {$net eq "NULL"} {
+    error "eco: net $name of $input_drc is not in the design"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {[lsearch -exact $touched [$net getName]] < 0} {
+    lappend touched [$net getName]
+  }
+}
+puts $report [format "round %d input_violations %d nets_named %d" $round $input_violations \
+  [llength [lsort -unique $named]]]
 puts $report [format "round %d cells_added %d cells_changed %d nets_rerouted %d" $round $added $changed \
   [llength $touched]]
 
@@ -184,8 +269,18 @@ while {[llength $touched] > 0 && [catch {detailed_route {*}$route_args} message]
     odb::dbWire_destroy [$net getWire]
   }
 }
+set output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt
 if {[llength $touched] > 0} {
   set violations [drt::detailed_route_num_drvs]
+  if {![file exists $output_drc] && $violations == 0} {
+    close [open $output_drc w]
+  }
+} else {
+  file copy -force $input_drc $output_drc
+  set violations $input_violations
+}
+if {![file exists $output_drc]} {
+  error "eco: the router wrote no report $output_drc"
 }
 puts $report [format "round %d routing_violations %d" $round $violations]
 flush $report
@@ -207,10 +302,11 @@ step_done extract_output
 
 # Save the result, or keep a failed one apart
 # Timing is reported first either way, so that a failed round still shows what it gained.
+# A round may not add routing violations to its input; the sign-off run judges those that stay
 close $report
-if {$violations > 0} {
+if {$violations > $input_violations} {
   write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)-failed.odb
-  error "eco: $violations routing violations left after detailed routing"
+  error "eco: $violations routing violations after detailed routing, $input_violations before"
 }
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc

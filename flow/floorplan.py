@@ -20,6 +20,9 @@ DIE_MARGIN = 2.16
 HALO = 2.16
 PIN_FACE_MIN = 10.0
 BAND_MARGIN = 1.0
+# Gap between stacked macros, four rows: abutted, the upper macro's lowest M4 pin sat within spacing of the lower
+# macro's obstruction, and 64 router passes left that one M4 spacing (run r15)
+STACK_GAP = 4 * ROW_HEIGHT
 REGION_DENSITY = 0.5
 
 # Macro row, west to east, with the plan's zone widths at a 250 um core
@@ -142,7 +145,7 @@ def place_row(block, core):
             place_macro(block, inst, x, y, entry[2])
             print(f"floorplan: macro {x - x0:7.2f} um, {entry[2]:>2}  {inst.getName()}")
             placed.append(inst)
-            y += microns(block, inst.getMaster().getHeight())
+            y += microns(block, inst.getMaster().getHeight()) + STACK_GAP
         x += microns(block, insts[0].getMaster().getWidth())
     return placed
 

@@ -228,6 +228,8 @@ flow_tests:
 	$(FLOW_EXPECT) scan_shift "scan_shift_sim: FAIL" $(FLOW_TESTS)/scan_shift.log \
 	  python3 $(FLOW_ROOT)/scripts/flow/scan_shift_sim.py $(FLOW_TESTS)/chain_cut.odb $(FLOW_RESULTS)/scan_chains.txt \
 	  $(FLOW_TESTS)/scan_shift
+	$(FLOW_EXPECT) eco_report "eco_report: FAIL round 1 ends with 3 routing violations" $(FLOW_TESTS)/eco_report.log \
+	  python3 $(FLOW_ROOT)/scripts/flow/eco_report.py $(FLOW_CASES)/eco_report_added.txt 1
 	$(FLOW_EXPECT) floorplan_report "no floorplan report" $(FLOW_TESTS)/floorplan_report.log \
 	  $(FLOW_PYTHON) $(FLOW_ROOT)/scripts/flow/floorplan_check.py $(FLOW_CHECK_DB) $(FLOW_ROOT)/flow/config.mk \
 	  $(FLOW_TESTS)/missing.json

@@ -1,0 +1,75 @@
+#!/usr/bin/env python3
+"""Read the ECO stage's report and fail unless every round reported in full and added no routing violation.
+
+Usage: eco_report.py REPORT ROUNDS
+
+Each line of the report must have one of the forms that flow/eco.tcl writes. Every round must give its slack before
+repair, after repair and after routing at both corners, its input's violation count and its own; a round that
+ends with more routing violations than its input had fails. The sign-off run judges the violations that remain.
+"""
+import re
+import sys
+
+SLACK = re.compile(r"^round (\d+) (before|repaired|after) (slow|fast) setup_wns_ps (-?\d+\.\d) "
+                   r"setup_tns_ps (-?\d+\.\d) hold_wns_ps (-?\d+\.\d) hold_tns_ps (-?\d+\.\d)$")
+FORMS = [
+    re.compile(r"^round (\d+) step \S+ +\d+ s +\d+\.\d GB$"),
+    re.compile(r"^round (\d+) ports_buffered (\d+)( \S+)*$"),
+    re.compile(r"^round (\d+) input_violations (\d+) nets_named (\d+)$"),
+    re.compile(r"^round (\d+) cells_added (\d+) cells_changed (\d+) nets_rerouted (\d+)$"),
+    re.compile(r"^round (\d+) routing_violations (\d+)$"),
+]
+
+
+def main():
+    if len(sys.argv) != 3:
+        sys.exit(__doc__)
+    path, rounds = sys.argv[1], int(sys.argv[2])
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        sys.exit(f"eco_report: FAIL cannot read {path}: {error}")
+    slack = {}
+    inputs = {}
+    outputs = {}
+    failures = []
+    for number, line in enumerate(lines, 1):
+        match = SLACK.match(line)
+        if match:
+            slack[(int(match[1]), match[2], match[3])] = [float(match[i]) for i in range(4, 8)]
+            continue
+        for form in FORMS:
+            match = form.match(line)
+            if match:
+                break
+        else:
+            failures.append(f"line {number} is not understood: {line!r}")
+            continue
+        if "input_violations" in line:
+            inputs[int(match[1])] = int(match[2])
+        elif "routing_violations" in line:
+            outputs[int(match[1])] = int(match[2])
+    for round_ in range(1, rounds + 1):
+        for when in ("before", "repaired", "after"):
+            for corner in ("slow", "fast"):
+                if (round_, when, corner) not in slack:
+                    failures.append(f"round {round_} gives no {when} slack at {corner}")
+        if round_ not in inputs or round_ not in outputs:
+            failures.append(f"round {round_} gives no routing violation counts")
+        elif outputs[round_] > inputs[round_]:
+            failures.append(f"round {round_} ends with {outputs[round_]} routing violations, its input had "
+                            f"{inputs[round_]}")
+    for failure in failures:
+        print(f"eco_report: FAIL {failure}")
+    if failures:
+        sys.exit(1)
+    last = rounds
+    for corner in ("slow", "fast"):
+        wns, tns, hold_wns, hold_tns = slack[(last, "after", corner)]
+        print(f"eco_report: {corner} setup {wns:.1f} ps (total {tns:.1f}), hold {hold_wns:.1f} ps (total {hold_tns:.1f})")
+    print(f"eco_report: routing violations {outputs[last]} (input {inputs[1]})")
+    print("eco_report: PASS")
+
+
+if __name__ == "__main__":
+    main()
