@@ -250,12 +250,34 @@ puts $report [format "round %d cells_added %d cells_changed %d nets_rerouted %d"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_congestion.rpt
 step_done global_route
 
+# Keep only the global routes when the round reroutes every net
+# With the other nets' wires kept, the router's first pass on run r15's repaired database counted 2,367,000
+# violations at 70% of its tiles (against 13,043 at that point of r15's own first pass) and filled the machine's
+# memory, so the touched nets alone can't be routed on this block. ECO_REROUTE = all removes every signal wire and
+# routes the block again from the global routes, whose untouched nets keep their routed paths.
+if {$::env(ECO_REROUTE) eq "all"} {
+  set touched {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend touched [$net getName]
+  }
+  puts $report [format "round %d nets_rerouted_all %d" $round [llength $touched]]
+  flush $report
+} elseif {$::env(ECO_REROUTE) ne "touched"} {
+  error "eco: ECO_REROUTE is '$::env(ECO_REROUTE)', not all or touched"
+}
+
 # Route the touched nets in detail
 # Nets that keep their wires are left alone for the router's first three passes. The router can stop on a pin
 # without an access point (DRT-1231), also on a net that kept its wires; that net's wire is removed too and the
 # router runs again.
 # A round that moved no pin has nothing to route.
-set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt -verbose 1 -drc_report_iter_step 5]
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 set violations 0
 set retries 0

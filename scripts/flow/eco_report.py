@@ -18,6 +18,7 @@ FORMS = [
     re.compile(r"^round (\d+) input_violations (\d+) nets_named (\d+)$"),
     re.compile(r"^round (\d+) cells_added (\d+) cells_changed (\d+) nets_rerouted (\d+)$"),
     re.compile(r"^round (\d+) routing_violations (\d+)$"),
+    re.compile(r"^round (\d+) nets_rerouted_all (\d+)$"),
 ]
 
 
