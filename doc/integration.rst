@@ -348,8 +348,33 @@ A model holds only the latest clock-to-output of each output, and the top level 
 registers too. The earliest clock-to-output, with derates, lies up to the gap column of the last read-back table
 below the model's figure, so time hold on every path from the block flat, or against the earliest figures of that
 table. The model's clock-to-output at the block's own 4 fF load is also later than the block's own timing, by up to
-11.7 ps at SS and 5.3 ps at FF. The model builds that figure from the output driver's load table, and why it comes out
-later is not settled. It errs on the safe side for setup at your receivers, and the read-back reports it as a failure.
+11.7 ps at SS and 5.3 ps at FF, and the read-back reports it as a failure. Read on run r10's views at ``est_data[115]``
+at SS (OpenSTA, the slow model in a top of its own; the block in an OpenROAD session with its SPEF, no derates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load outside the block (fF)
+     - 0
+     - 1.9
+     - 4
+     - 8
+   * - Model, clock-to-output (ps)
+     - 559.4
+     - 565.2
+     - 570.3
+     - not read
+   * - Block, clock-to-output (ps)
+     - 559.4
+     - 559.4
+     - 559.4
+     - 563.8
+
+The model grows with the load from its table, as the port's driver does, while the block's own timing does not move
+between 0 and 4 fF. The model at no outside load equals the block's figure at any load up to 4 fF. Writing the model
+with the outputs' load set to 0 gave the same tables, so the model does not carry the constraints' load twice. The
+cause lies in how the block's own timing takes the port's load on a net with extracted parasitics, and is not
+settled. Until it is, take the model's figure: it is the later one, and the safe one for setup at your receivers.
 
 When you time flat, keep at least 10 ps of hold slack on every path into and out of the block. That is the margin to
 which the block's flow repairs hold (``HOLD_SLACK_MARGIN``), and the block's internal hold can read a few picoseconds

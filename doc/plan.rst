@@ -683,7 +683,10 @@ lockup latch is needed, and no chain ends on a synchronizer's first stage.
 
 Clock gates are explicit ``clock_gate`` instances on each lane, each window's queue and read register, the
 pass-through data stages (enabled by valid), the coefficient registers, and the registers of intake, the offset unit,
-the tracker and the estimate output that load only on an enable.
+the tracker and the estimate output that load only on an enable. The estimate output's port registers
+(``est_data`` and ``est_last``) are the exception: they drive the block's edge, so their clock arrival must lie near
+the mean of the port registers, and they load through an enable on the free clock (run r15 had them up to 61 ps late
+behind a gate of their own).
 
 Floorplan
 ---------

@@ -671,7 +671,6 @@ module estimate_output
   logic         output_valid;
   logic         output_free;
   logic         output_load;
-  logic         output_clock;
   logic         skid_load;
   logic         skid_clock;
   logic [127:0] skid_data;
@@ -694,13 +693,6 @@ module estimate_output
     end
   end
 
-  clock_gate u_output_gate (
-    .clock       (clock),
-    .enable      (output_load),
-    .test_enable (scan_enable),
-    .gated_clock (output_clock)
-  );
-
   clock_gate u_skid_gate (
     .clock       (clock),
     .enable      (skid_load),
@@ -708,13 +700,18 @@ module estimate_output
     .gated_clock (skid_clock)
   );
 
-  always_ff @(posedge output_clock) begin
-    if (skid_valid) begin
-      est_data <= skid_data;
-      output_last <= skid_last;
-    end else begin
-      est_data <= emit_data;
-      output_last <= emit_last;
+  // The output registers drive est_data and est_last at the block's edge, so their clock arrival must lie near the
+  // mean of the port registers. Behind a clock gate of their own they arrived up to 61 ps late after routing (two
+  // gated tree levels below the gate), so they load through an enable on the free clock instead.
+  always_ff @(posedge clock) begin
+    if (output_load) begin
+      if (skid_valid) begin
+        est_data <= skid_data;
+        output_last <= skid_last;
+      end else begin
+        est_data <= emit_data;
+        output_last <= emit_last;
+      end
     end
   end
 

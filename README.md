@@ -27,9 +27,12 @@ its routing, reads -0.3 ps and -1.1 ps. The last whole `signoff run`, recorded i
 r10's (runs/r10_first_full_pass.rst). Every figure below names the run or check that produced it; bench, coverage
 and mutant figures come from the RTL of `eafd60a`.
 
-**RTL freeze: commit `eafd60a`.** Every run from r07 on is built from it, and no report of runs r08 to r13 asked
-for an RTL change: their misses are in the clock tree, global routing, the power grid and the sign-off settings.
-A later RTL change needs a reason from a report, a review row or a failing test, named in its commit.
+**RTL freeze: commit `eafd60a`, with one change since.** Runs r07 to r16 are built from `eafd60a`. Run r15's clock
+report put 66 of the 1,250 port registers outside the 40.7 ps window, all of them the estimate output's `est_data` and
+`est_last` registers, which sat behind a clock gate of their own (`u_output_gate`) and arrived up to 61 ps late
+after routing. Those registers now load through an enable on the free clock (`rtl/estimate_output.sv`); the bench
+passes bit-exact on it (`make bench`). Run r17 on is built from that RTL. Any further RTL change needs a reason from
+a report, a review row or a failing test, named in its commit.
 
 ## Targets and results
 
@@ -102,7 +105,7 @@ Closed, with the run that shows it:
   see Open for clock-to-output. The integration notes (`doc/integration.rst`) carry r10's figures.
 - Timing repair stages: repair on global-route parasitics (`flow/global_route.tcl`) and a scripted ECO stage on the
   routed database with extracted parasitics read per corner (`make eco`, `flow/eco.tcl`), which `make final` reads.
-- RTL freeze at `eafd60a` (above).
+- RTL freeze at `eafd60a`, with the one change above.
 
 Open (every sign-off miss stands in `signoff/pending` with its figure):
 
