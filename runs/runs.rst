@@ -186,6 +186,17 @@ count (buffers and ties included) and the placed instance count (taps and repair
      - 0 at global routing
      - 1 router violation after 64 passes; signoff DRC passes
      - 312.4 x 156.3
+   * - r16
+     - ``eafd60a``
+     - ECO round on r15's routed database: repair done, its routing not finished
+     - 123,018
+     - 2,772 cells added by the repair
+     - +0.1 repaired (estimate, touched nets on global routes)
+     - 0.0 repaired (estimate)
+     - +10.0 repaired at FF (estimate)
+     - not run
+     - not routed (first pass stopped, second interrupted)
+     - 312.4 x 156.3
 
 Hold figures before the tree are those of the SRAM inputs, which the clock tree stage repairs. Runs r01 and r02 were made with the flow
 scripts of commit ``da30cc8`` in their working state of the time; r03 with that commit's scripts.
