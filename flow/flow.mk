@@ -199,6 +199,8 @@ flow_tests:
 	  $(FLOW_RUN) RUN_SCRIPT=$(FLOW_ROOT)/scripts/flow/case_db.tcl >> $(FLOW_TESTS)/case_db.log
 	FLOW_CASE=$(FLOW_CHECK_DB) FLOW_CHANGE=$(FLOW_CASES)/chain_cut.tcl FLOW_DB=$(FLOW_TESTS)/chain_cut.odb \
 	  $(FLOW_RUN) RUN_SCRIPT=$(FLOW_ROOT)/scripts/flow/case_db.tcl >> $(FLOW_TESTS)/case_db.log
+	FLOW_CASE=$(FLOW_CHECK_DB) FLOW_CHANGE=$(FLOW_CASES)/macro_lifted.tcl FLOW_DB=$(FLOW_TESTS)/macro_lifted.odb \
+	  $(FLOW_RUN) RUN_SCRIPT=$(FLOW_ROOT)/scripts/flow/case_db.tcl >> $(FLOW_TESTS)/case_db.log
 	FLOW_CASE=$(FLOW_CHECK_DB) FLOW_CHANGE=$(FLOW_CASES)/scan_clock_inverted.tcl \
 	  FLOW_DB=$(FLOW_TESTS)/scan_clock_inverted.odb \
 	  $(FLOW_RUN) RUN_SCRIPT=$(FLOW_ROOT)/scripts/flow/case_db.tcl >> $(FLOW_TESTS)/case_db.log
@@ -221,6 +223,10 @@ flow_tests:
 	  $(FLOW_WORK)/floorplan.json
 	$(FLOW_EXPECT) floorplan_orientation "only R0 and MY" $(FLOW_TESTS)/floorplan_orientation.log \
 	  $(FLOW_PYTHON) $(FLOW_ROOT)/scripts/flow/floorplan_check.py $(FLOW_TESTS)/macro_rotated.odb \
+	  $(FLOW_ROOT)/flow/config.mk $(FLOW_WORK)/floorplan.json
+	$(FLOW_EXPECT) floorplan_stack "u_estimate_output.u_estimate1.u_macro is neither on the south core edge" \
+	  $(FLOW_TESTS)/floorplan_stack.log \
+	  $(FLOW_PYTHON) $(FLOW_ROOT)/scripts/flow/floorplan_check.py $(FLOW_TESTS)/macro_lifted.odb \
 	  $(FLOW_ROOT)/flow/config.mk $(FLOW_WORK)/floorplan.json
 	$(FLOW_EXPECT) floorplan_chain "chain 3 forks or breaks" $(FLOW_TESTS)/floorplan_chain.log \
 	  $(FLOW_PYTHON) $(FLOW_ROOT)/scripts/flow/floorplan_check.py $(FLOW_TESTS)/chain_cut.odb \

@@ -10,6 +10,8 @@ TARGET_UTILISATION = 0.54
 UTILISATION_TOLERANCE = 0.01
 ASPECT = 2.0
 HALO_MIN = 2.16
+# Stacked macros stand four rows apart in the plan's floorplan section
+STACK_GAP_MAX = 1.08
 PIN_FACE_MIN = 10.0
 SETTINGS = {"MIN_ROUTING_LAYER": "M2", "MAX_ROUTING_LAYER": "M7", "MACRO_ROWS_HALO_X": "2.16",
             "MACRO_ROWS_HALO_Y": "2.16", "CORNERS": "slow fast"}
@@ -112,9 +114,13 @@ def check_macros(block, placed):
         if not inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER"):
             fail(f"{name} is {inst.getPlacementStatus()}, not fixed")
         inside = core.xMin() <= box.xMin() and box.xMax() <= core.xMax() and box.yMax() <= core.yMax()
-        resting = box.yMin() == core.yMin() or any(other.yMax() == box.yMin() for other in boxes.values())
+        # On the core edge, or stacked over another macro of the same column at most the plan's gap above it
+        resting = box.yMin() == core.yMin() or any(
+            other.xMin() == box.xMin() and other.xMax() == box.xMax()
+            and other.yMax() <= box.yMin() <= other.yMax() + round(STACK_GAP_MAX * block.getDbUnitsPerMicron())
+            for other_name, other in boxes.items() if other_name != name)
         if not inside or not resting:
-            fail(f"{name} is not in the south row, flush with the core edge")
+            fail(f"{name} is neither on the south core edge nor stacked at most {STACK_GAP_MAX} um over a macro of its column")
 
         # Halo on every side but the core edge
         halo = inst.getTransformedHalo()
