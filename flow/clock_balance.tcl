@@ -34,7 +34,12 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 puts "clock_balance: $bypassed delay buffers bypassed"
 
-for {set pass 1} {$pass <= 3} {incr pass} {
+# A gate moves only where the new net is predicted to bring its registers nearer the mean by more than half the
+# tolerance, and the passes stop once none moves. In run r15 the passes moved 170, 104 and 104 gates: the same
+# gates went back and forth between two nets whose arrivals were about equally far from the mean. Letting each gate
+# move only once (a first try in run r17) left the first pass's moves uncorrected while the loads that they added
+# raised the ungated mean from 344 to 377 ps, and 394 port registers fell outside the window, against 76 in r15.
+for {set pass 1} {$pass <= 5} {incr pass} {
   set groups [dict create]
   foreach inst [$block getInsts] {
     if {[string match SDF* [[$inst getMaster] getName]]} {
@@ -66,8 +71,12 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     }
     set need [expr {[arrival $gate/CLK] - ($mean - $target)}]
     lassign [$inst getLocation] gate_x gate_y
-    lassign [best_tree_net $candidates $gate_x $gate_y $need $reach $wire_cost] best
+    lassign [best_tree_net $candidates $gate_x $gate_y $need $reach $wire_cost] best best_arrival best_distance
     if {$best eq "" || $best eq [$pin getNet]} {
+      continue
+    }
+    set predicted [expr {abs($best_arrival - $need) + $wire_cost * $best_distance / double([$block getDbUnitsPerMicron])}]
+    if {$predicted > abs($mean - $target) - $tolerance / 2} {
       continue
     }
     $pin disconnect
@@ -79,4 +88,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 
   estimate_parasitics -placement
   puts [format "clock_balance: pass %d moved %d gates, ungated mean %.0f ps" $pass $moved $target]
+  if {$moved == 0} {
+    break
+  }
 }

@@ -4,13 +4,16 @@
 # Flat synthesis gives one gate to each enable, and placement spreads some groups across the die: in run r14 each
 # lane's gate drove 1,217 registers over 270 x 60 um, and the estimate rotation's gate 814. The tree builder then
 # drew one long gated tree per gate, 100 to 250 ps later than the ungated registers. Each group is cut in halves
-# along its longer side until it spans at most 50 um (half-perimeter) or holds at most 48 sinks, and each part gets
-# a copy of the gate at its centre, with the same clock, enable and test enable. The copies are functionally the
-# gate itself, so the netlist stays equivalent.
+# along its longer side until it spans at most 50 um (half-perimeter), and each part gets a copy of the gate at its
+# centre, with the same clock, enable and test enable. The copies are functionally the gate itself, so the netlist
+# stays equivalent.
+# Run r15 also stopped cutting at 48 sinks or fewer, and one such part of the offset unit's advance gate spread
+# over 147 um: its tree's first buffer drove 12 loads over 234 um of wire, with 107 ps of clock slew at TT against
+# the specification's 60 ps. A part is now cut by its span alone, down to a single sink.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set span_limit [expr {50 * $dbu}]
-set group_floor 48
+set group_floor 1
 
 proc sink_point {iterm} {
   set box [[$iterm getInst] getBBox]
