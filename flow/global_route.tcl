@@ -2,10 +2,13 @@
 
 # Reserve more of M2 and M3 for the detailed router
 # Run r04's first detailed routing pass left most of its 39,486 violations on M2 (end-of-line keep-outs, shorts and
-# spacing among the cell pins) while global routing had M2 at 43% of the stock 0.25-adjusted resources.
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4 0.25
+# spacing among the cell pins) while global routing had M2 at 43% of the stock 0.25-adjusted resources. Run r15's
+# first pass, at 0.5, 0.35 and 0.25, still had 58% of its 33,648 violations on M2 and 18% on M3. On run r17's tree,
+# 0.6, 0.45 and 0.3 took M2's routed demand from 340,814 to 279,027 tracks and M3's from 400,301 to 374,002, with
+# no overflow, 1.3% more wire (1.253 m), and setup after the stage's repair at -0.05 ps against -26.0 ps.
+set_global_routing_layer_adjustment M2 0.6
+set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment M4 0.3
 
 # Keep little of M5 to M7 back
 # The SRAM abstracts block M1 to M4, so a net that crosses a macro horizontally has only M6 there. With 0.25 kept
