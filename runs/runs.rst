@@ -197,6 +197,17 @@ count (buffers and ties included) and the placed instance count (taps and repair
      - not run
      - not routed (first pass stopped, second interrupted)
      - 312.4 x 156.3
+   * - r17
+     - ``98fd35a``
+     - final and GDS without the ECO round (estimate output ungated, settled gate balancing, lighter M2)
+     - 123,414
+     - 58.9% of the core after routing
+     - -25.1 after placement, +0.1 after the tree, -168.6 at global routing (after its repair), -136.1 extracted
+     - -0.49 after placement, -5.52 at global routing, -3.87 extracted
+     - +6.0 after the tree, -61.9 at global routing, -42.9 extracted
+     - 0 at global routing
+     - 0 after 7 router passes (1 h 32 min, 14 threads)
+     - 312.4 x 156.3
 
 Hold figures before the tree are those of the SRAM inputs, which the clock tree stage repairs. Runs r01 and r02 were made with the flow
 scripts of commit ``da30cc8`` in their working state of the time; r03 with that commit's scripts.

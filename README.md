@@ -10,22 +10,23 @@ bank and the estimate buffers.
 
 ![Routed layout](runs/layout_routed.png)
 
-Routed layout of run r15 (`make routed-picture`, from its GDS): M2 blue, M3 green, M4 orange, M5 magenta, M6 teal
-and M7 red, drawn in that order, with the SRAM outlines in black along the south edge. M6 carries most horizontal
-wiring over the macros, where M1 to M4 are blocked.
+Routed layout of run r17 before its ECO round (`make routed-picture`, from its GDS): M2 blue, M3 green, M4 orange,
+M5 magenta, M6 teal and M7 red, drawn in that order, with the SRAM outlines in black along the south edge and the
+two estimate buffers stacked at the east end. M6 carries most horizontal wiring over the macros and over the lanes
+in the north half.
 
-The design is **not signed off**. Its latest full pass is run r15 (flow of commit `672d428` with the RTL of
-`eafd60a`; runs/r15_outline_grid_gate_copies.rst): the locked outline as a fixed die (50,880 um2), the power grid's
-M8 straps moved clear of the via stacks, M9 straps added at the row ends, and every clock gate whose registers spread
-over 50 um copied once per part. It was detail-routed to the router's limit (one violation left, where the two
-stacked estimate buffers abut), extracted and streamed, without the ECO round, whose routing did not fit in the
-session. On r15's database, `signoff run` was run on a subset of its checks (the function and logic checks, whose
-RTL and netlist did not change in kind, were not run): DRC, LVS and IR drop now pass (VSS 1.29%, VDD 1.54%; r10:
-3.05% and 1.81%), as do placement, grid, macros, power, corners and parasitics. Slack is the main miss: setup
--115.8 ps and hold -40.4 ps at FF after extraction (r10: -220.8 and -129.4), and the ECO stage's repair, run up to
-its routing, reads -0.3 ps and -1.1 ps. The last whole `signoff run`, recorded in `runs/signoff.csv`, is still run
-r10's (runs/r10_first_full_pass.rst). Every figure below names the run or check that produced it; bench, coverage
-and mutant figures come from the RTL of `eafd60a`.
+The design is **not signed off**. Its latest full pass is run r17 (RTL of `98fd35a`, flow of `4a0f69e`;
+runs/r17_estimate_output_balance_routing.rst): rebuilt from synthesis with the estimate output's port registers off
+their clock gate, gate balancing that settles, the stacked estimate buffers 1.08 um apart and more of M2 to M4 kept
+back at global routing. Detailed routing ended with **no violation** after seven passes in 1 h 32 min on 14
+threads (r15: one left after 64 passes, 3 h 41 min on 10), peaking at 46.6 GB. Extracted, without the ECO round,
+setup is -136.1 ps (lane stage 6) and hold -42.9 ps, so slack is the main miss; the ECO round's repair reads
++0.6 ps and -27.8 ps before its routing, and routing the touched nets alone filled the machine's memory. No
+`signoff run` has been made on r17: the figures below that name signoff are r15's subset (DRC, LVS, IR drop,
+placement, grid, macros, power, corners and parasitics passed there; runs/r15_outline_grid_gate_copies.rst), and
+the last whole `signoff run`, recorded in `runs/signoff.csv`, is still r10's. Every figure below names the run or
+check that produced it. The figures of this README come from commit `4a0f69e` and its runs; bench, coverage and
+mutant figures from CI on that commit unless a row names the RTL of `eafd60a`.
 
 **RTL freeze: commit `eafd60a`, with one change since.** Runs r07 to r16 are built from `eafd60a`. Run r15's clock
 report put 66 of the 1,250 port registers outside the 40.7 ps window, all of them the estimate output's `est_data` and
@@ -40,24 +41,24 @@ a report, a review row or a failing test, named in its commit.
 |---|---|---|---|
 | Clock `clk_core` | 1228.8 MHz (813.8 ps) at SS, 0.63 V, 100 C | placed WNS -23.3 ps, TNS -0.36 ns, ideal clocks | r07 |
 | Placed slack within 5% of the period | WNS no worse than -41 ps after placement | met: -23.3 ps (-21.3 ps at global placement) | r07 |
-| Slack after the clock tree | no negative slack at sign-off | setup -1.9 ps, hold +2.1 ps (placement parasitics); with global-route parasitics -134.6 ps and -37.6 ps | r15 |
-| SRAM clocks | set early at SS, SRAM input hold checked at FF | after the tree 340 to 356 ps at SS, every SRAM input meets hold at FF (worst +9.6 ps); after routing, extracted: 319 to 341 ps, hold at FF -15.5 ps at window 2, -6.8 ps at window 3, -5.8 ps at estimate buffer 1 | r15 (`clock_report.tcl`) |
-| Port registers near the clock mean | within 5% of the period (40.7 ps) of the mean register arrival | signoff: 66 of 1,250 port registers outside at SS, worst +60.9 ps (estimate output; r10: 136, +111.6 ps); clock slew 107.5 ps at TT on 27 pins against 60 ps (r10: 161.6 ps on 47) | r15 |
-| Global routing | no overflow | 0 overflow, 1.208 m of wire (M2 48%, M6 32% of their resources) | r15 |
-| Detailed routing | no violation | 1 after the router's 64 passes (M4 spacing where the stacked estimate buffers abut), 3 h 41 min and 43.3 GB on 10 threads (r10: 6 after four passes) | r15 |
+| Slack after the clock tree | no negative slack at sign-off | setup +0.1 ps, hold +6.0 ps (placement parasitics); at global routing after its repair -168.6 ps and -61.9 ps (hold buffers of the scan paths on shared nets, see Open) | r17 |
+| SRAM clocks | set early at SS, SRAM input hold checked at FF | after the tree 315 to 378 ps at SS, every SRAM input meets hold at FF (worst +9.2 ps); after routing, extracted: 281 to 357 ps, hold at FF met but at window 3 (-0.4 ps; r15: -15.5 ps at window 2) | r17 (`clock_report.tcl`) |
+| Port registers near the clock mean | within 5% of the period (40.7 ps) of the mean register arrival | signoff: 66 of 1,250 port registers outside at SS, worst +60.9 ps (estimate output; r10: 136, +111.6 ps); clock slew 107.5 ps at TT on 27 pins against 60 ps (r10: 161.6 ps on 47). r17, extracted, own clock report: 152 outside (113 estimate output, 34 pilot intake) | r15 (signoff), r17 |
+| Global routing | no overflow | 0 overflow, 1.253 m of wire (M2 53%, M6 38% of their resources, with 0.6 of M2 kept back) | r17 |
+| Detailed routing | no violation | met by the router: 0 after 7 passes (32,892, 4,159, 2,585, 71, 7, 7, 0), 1 h 32 min and 46.6 GB on 14 threads (r15: 1 after 64 passes, 3 h 41 min, 43.3 GB on 10); signoff's routing check not yet run on r17 | r17 |
 | Lane latency | at most 13 cycles, equal for every lane | 12 cycles, asserted in the RTL; CI runs the assertions at 2, 4 and 6 lanes | bench, CI |
 | Pass-through latency | exactly 2 cycles | 2 cycles on every cycle of the pass_through run, and on the routed netlist, cycle-exact against the RTL | bench, `make netlist-latency` on r15 |
 | Throughput, 273-PRB slot | at most 110,000 cycles at four lanes | 105,238 cycles (bench_slot_cycles) | bench |
 | Throughput at 2 and 6 lanes | scales inversely | 210,069 and 79,030 cycles; all nine runs pass at 2, 4 and 6 lanes with the RTL assertions on | `make bench-lanes` |
 | Intake rate, lanes idle | one pilot a cycle | 1000 per mille | bench |
-| Cells | about 50,000 placed; sign-off allows 1.5 times the limit file's 100,000 synthesized | 123,018 synthesized, 122,965 placed logic cells (taps aside) | r07 |
-| SLVT share | at most 32% of cells | 10.8% of 136,740 cells after routing (vt_share) | r15 |
-| Broadcast and stall fanout | at most 32 loads a register after placement | passed (chain_fanout), and again on the routed database | r07, r15 |
+| Cells | about 50,000 placed; sign-off allows 1.5 times the limit file's 100,000 synthesized | 123,414 synthesized (r07: 123,018), 144,496 cells after routing with the tree, repair and hold buffers | r17 |
+| SLVT share | at most 32% of cells | 10.7% of 144,496 cells after routing (vt_share) | r17 |
+| Broadcast and stall fanout | at most 32 loads a register after placement | passed (chain_fanout), and again on the routed database | r07, r15, r17 |
 | Scan chains | 17, chain 16 on `clk_ring`, lengths within 10% | 17 chains: 1,009 or 1,010 flip-flops on `clk_core`, 1,021 on `clk_ring`, 1.2% apart; each traced from `scan_in` to its gated `scan_out` | r07 |
-| Coverage | 90% of lines and branches | 99.5% of lines, 99.3% of branches | CI |
-| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20, 3 survivors (below) | CI |
+| Coverage | 90% of lines and branches | 99.5% of lines, 99.3% of branches (RTL of `eafd60a`); CI passes coverage on `98fd35a` | CI |
+| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20, 3 survivors (below; the same three in CI on `98fd35a`) | CI |
 | Bench on RTL | every run bit-exact against the model | 10 of 10 runs pass | CI |
-| Setup and hold at SS and FF, both modes | no negative slack | signoff, extracted, no ECO round: setup -115.8 ps (func, SS, 203 endpoints), -3.1 ps (shift, SS, from rst_ring_n; r10 -322.2 ps), hold -40.4 ps (FF, 634 endpoints); the ECO stage's repair reads -0.3 ps and -1.1 ps before its routing (estimate) | r15 |
+| Setup and hold at SS and FF, both modes | no negative slack | signoff, extracted, no ECO round: setup -115.8 ps (func, SS, 203 endpoints), -3.1 ps (shift, SS, from rst_ring_n; r10 -322.2 ps), hold -40.4 ps (FF, 634 endpoints). r17, extracted, own report, no ECO round: setup -136.1 ps, hold -42.9 ps; its ECO repair reads +0.6 ps and -27.8 ps before routing (estimate) | r15 (signoff), r17 |
 | Static IR drop | 3% per rail; the block's own budget 1.5% | signoff: VSS 1.29%, VDD 1.54% (r10: 3.05%, 1.81%); VDD is 0.04 points over the block's own budget | r15 |
 | DRC, LVS, antennas | clean | signoff: DRC passes (no class beyond a stock block's; r10 had 178 M8.S.1 and 90 V8.S.1-2), LVS passes; antennas: the kit has no antenna rules | r15 |
 | Electrical | Liberty's slew and capacitance limits, a buffer at every port | 231 pins over the slew limit at SS (r10: 3,596, 2,795 of them scan enable pins), 43 at TT, 29 at FF; 21 scan ports without a port buffer | r15 |
@@ -109,27 +110,31 @@ Closed, with the run that shows it:
 
 Open (every sign-off miss stands in `signoff/pending` with its figure):
 
-- Sign-off: the last whole run (r10) failed; r15's subset leaves slack, clocks, electrical and routing (one M4
-  spacing where the stacked estimate buffers abut) open. Its goals check could not judge the bench's slot cycles,
-  since the subset ran no bench; the die area goal (50,879 um2) passes. Every miss stands in `signoff/pending` with
-  r15's figure.
-- Timing: r15 after extraction, without the ECO round: setup -115.8 ps (lane stage 6), hold -40.4 ps at FF and
-  -35.1 ps at SS on lane scan paths. The ECO stage's repair reads -0.3 ps and -1.1 ps on r15 before its routing, and
-  its detailed routing of the touched nets (about an hour at 12 threads, 30 GB or more) has not yet run to the end
-  on any run. Repair at global routing (`flow/global_route.tcl`, after r15) took r15's global-route slack from
-  -134.6 ps to -32.1 ps in an experiment. A flavour-only ECO (threshold-voltage swaps, which need no routing) was
-  tried and dropped: after `replace_cell` on the SPEF-annotated block the session's worst slack swung between
-  -1,184 ps and -457 ps, so its choices could not be trusted (runs/r15_outline_grid_gate_copies.rst).
-- Clock tree: 73 port registers outside the 40.7 ps window after routing (70 of the estimate output, worst
-  +71.3 ps), SRAM input hold at FF -15.5 ps (window 2), and the gate balancing does not settle (its passes moved
-  170, 104 and 104 gates), which cost 5,404 hold buffers.
-- Scan ports: 21 `scan_in` and `scan_out` ports meet logic with no port buffer, because the chains are stitched
-  after the port buffers are placed.
-- Detailed routing: r15 ran to the router's limit of 64 passes in 3 h 41 min at 10 threads and peaked at
-  43.3 GB (33,648, 3,948, 2,540, 89 and 14 violations after passes 1 to 5, one left at the end, where the two
-  stacked estimate buffers abut and the lower one's top edge lies within M4 spacing of the upper one's lowest pin).
-  Ten threads saved no memory against r10's twelve, so the 40 GB and two-hour aim is not met; a gap between the
-  stacked buffers has not been tried.
+- Sign-off: the last whole run (r10) failed; r15's subset left slack, clocks, electrical and routing open, and no
+  `signoff run` has been made on r17 yet. Every miss stands in `signoff/pending` with r15's figure, and r17's
+  own figures beside it where r17 measured them.
+- Timing: r17 after extraction, without the ECO round: setup -136.1 ps (lane stage 6; stages 3 and 5 at -30.3 and
+  -39.6 ps), hold -42.9 ps. Global routing's repair reached -0.05 ps of setup, but its hold repair (63 minutes)
+  and the tree's 11,504 hold buffers sit on nets that a flip-flop's QN shares between the next stage's logic and
+  the next scan input: on the worst path a BUFx2 hold buffer costs 195 ps, and the stage ended at -168.6 ps. The
+  scan inputs' hold fixes need a branch of their own.
+- ECO stage: its repair on r17's extracted parasitics reads +0.6 ps of setup and -27.8 ps of hold at FF (699
+  cells added, 1,400 nets to route). Routing only the touched nets found no violation in the first fifth of the
+  router's first pass but took the machine's 47 GB by then, and was stopped (r16's attempt on r15 had also filled
+  the memory, with 2.4 million violations). Routing every net again from its guides (`FLOW_ECO_REROUTE = all`)
+  costs a whole detailed routing (92 minutes on r17). A flavour-only ECO was tried and dropped in r15: after
+  `replace_cell` on the SPEF-annotated block the session's slack could not be trusted
+  (runs/r15_outline_grid_gate_copies.rst).
+- Clock tree: the gate balancing now settles (r17: 192, 75, 31, 27 and 18 gates moved), but 152 port registers lie
+  outside the 40.7 ps window after routing (r15: 73). The estimate output's registers, now on the free clock, hang
+  on leaf buffers whose driver stands 50 to 90 um away (about 90 ps for that level); the pilot intake's hang on
+  gate copies left early. Cutting gate groups by span alone (184 copies) gives each lane 13 to 30 gate copies,
+  whose spread makes hold misses on functional paths too.
+- Scan ports: the chains are stitched after the port buffers are placed, so 20 or 21 scan ports meet logic without
+  a buffer until the ECO stage buffers them (r17: 20, among them `scan_en`).
+- Detailed routing: met in r17 by the router (no violation after seven passes, 1 h 32 min on 14 threads), but at
+  46.6 GB, over the 40 GB aim, with the machine's swap in use. M2 holds 56% of the first pass's violations although
+  global routing left it 18% less wire, so they lie where cell pins meet the M2 rails, not in the through traffic.
 - Power grid: closed for sign-off in r15 (DRC and IR pass); VDD's 1.54% is 0.04 points over the block's own budget.
 - Electrical: 231 pins over the slew limit at SS in r15 (r10: 3,596); the scan enable tree is repaired since the
   flow reads the test controls free.
@@ -137,11 +142,12 @@ Open (every sign-off miss stands in `signoff/pending` with its figure):
   (FF) later than the block's own timing, so `make views-check` fails on r10; the cause is not found.
 - The design has about 123,000 cells against the plan's 50,000. Each filter lane alone is about 13,500 cells. Two
   lanes would come nearest 50,000 cells but miss the throughput goal, so the lane count stays at four.
-- `make signoff` has not been run as one command from a clean checkout. From r15's stage times, the flow alone
-  (synthesis to global routing 98 minutes, detailed routing about three and a half hours, the ECO and final stages
-  on top) leaves no room for the sign-off run within the 5 h 30 min aim.
+- `make signoff` has not been run as one command from a clean checkout. r17's stages took 3 h 38 min on this
+  machine (synthesis to the tree 33 minutes, global routing and its repair 85, detailed routing 92, final 7); an ECO
+  round that routes every net again adds about 1 h 40 min, which leaves no room for the sign-off run (81 minutes on
+  r10's database) within the 5 h 30 min aim.
 
-Mutant survivors (signoff `mutants` on the RTL of `eafd60a`):
+Mutant survivors (signoff `mutants` on the RTL of `eafd60a`, and the same three in CI on `98fd35a`):
 
 - `estimate_output.sv:356`, carry bit 3 of a rotation product stuck at 0: the bit is always 0 for every operand, as a
   Python copy of the product logic showed over all multiplicands; no test can catch it.
@@ -168,11 +174,12 @@ RTL patches that each assertion must catch, and the flow through global placemen
 supply check, the floorplan and scan checks, their bad inputs and `signoff run --early` then run together on the
 placed database.
 
-CI takes about 40 minutes against the aim of 20 (the sum of its parts run one after another was 59 minutes).
-Synthesis (about 10 minutes) and timing- and routability-driven global placement (about 20 minutes) set that time,
-and the checks on the placed database add about 7 minutes. The sign-off RTL checks (about 11 minutes) and the
-assertion bench (4 minutes) run in the same time. CI starts from an empty build folder and no check was weakened to
-save time, so only a faster flow can bring CI to its aim.
+CI took 24 min 22 s on a clean clone of commit `4a0f69e` (`.ci/run`, empty HOME), against the aim of 20. The flow
+through global placement (synthesis, floorplan, scan stitching, timing- and routability-driven global placement) set
+that time at 21 min 7 s; the sign-off RTL checks (6 min 9 s) and the assertion bench (2 min 53 s) ran in the same
+time, and the checks on the placed database added about 3 minutes (supply 3 s, flow checks 70 s, `signoff --early`
+134 s and the bad inputs 183 s, side by side). CI starts from an empty build folder and no check was weakened to
+save time, so only a faster placement would bring CI to its aim.
 
 | Target | What it does |
 |---|---|
