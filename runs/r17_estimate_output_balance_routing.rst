@@ -322,6 +322,48 @@ small block of the platform's own (the flow's gcd design, 463 nets, 20 buffers a
 sequence) the same routing of touched nets took 15 violations to none in four passes, so the sequence is sound and
 its memory is what this block's size breaks.
 
+ECO round, every net routed again (r17e)
+----------------------------------------
+
+The same round with ``FLOW_ECO_REROUTE = all`` (the stage's default) on another copy of the routed folder, 14
+threads: after the same repair (699 cells added, 35 changed), every signal and clock wire was removed and the
+block routed again from the global routes. ``checks/eco_timing.txt``:
+
+::
+
+    round 1 nets_rerouted_all 145231
+    round 1 routing_violations 0
+    round 1 step detailed_route        6103 s   46.6 GB
+    round 1 after slow setup_wns_ps -37.2 setup_tns_ps -371.2 hold_wns_ps 19.3 hold_tns_ps 0.0
+    round 1 after fast setup_wns_ps 162.7 setup_tns_ps 0.0 hold_wns_ps -12.3 hold_tns_ps -12.3
+    eco_report: PASS
+
+The router ended with no violation (32,909 after its first pass, 3,832 after the second, 0 after the seventh) in
+1 h 42 min, with the ECO session's timing data on top of the router's memory and 6 GB in swap. Extracted again,
+setup went from -136.1 ps to -37.2 ps at SS (total -0.37 ns) and hold at FF from -53.6 ps to -12.3 ps (one
+endpoint), with the flow's constraints (test controls free). The repair's own estimate (+0.6 ps) was 38 ps
+optimistic, since the rerouted nets came out longer than their global routes. The round took 1 h 53 min, so the
+flow with it runs about 5 h 30 min before any sign-off check.
+
+The final stage and stream on the ECO round's database (``make final gds``), then the own checks on
+``6_final.odb``. ``checks/final_timing.txt`` (``func.sdc``, extracted, both corners):
+
+::
+
+    wns_ps -37.2
+    tns_ps -376.9
+    hold_wns_ps -9.9
+    hold_tns_ps -9.9
+
+    gen_lane -37.2, u_estimate_output -18.5, u_offset_unit -17.4, every other unit positive
+    hold: u_window2.queue_first_word[37]$_DFF_P_/SI -9.9 ps, the next endpoint +3.5 ps
+
+Stage slack, extracted: lane stages 5, 6 and 8 at -37.2, -24.4 and -0.5 ps, every other stage and the phase loop
+positive. SLVT share 10.7% of 145,195 cells, utilization 59.0%; chain fanout and the floorplan and scan targets
+pass. The clock report (SS): ``clk_core`` registers 308.0 to 510.2 ps, SRAM clocks 281.5 to 357.0 ps with every
+SRAM input meeting hold at FF (worst +9.3 ps, window 3), and 157 port registers outside the window (116 of the
+estimate output, 36 of the pilot intake), since the round changes no clock net.
+
 What follows
 ------------
 

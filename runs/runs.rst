@@ -208,6 +208,17 @@ count (buffers and ties included) and the placed instance count (taps and repair
      - 0 at global routing
      - 0 after 7 router passes (1 h 32 min, 14 threads)
      - 312.4 x 156.3
+   * - r17e
+     - ``98fd35a``
+     - ECO round on r17 (every net routed again), final and GDS
+     - 123,414
+     - 59.0% of the core after the round
+     - -37.2 extracted
+     - -0.38 extracted
+     - -9.9 extracted (one endpoint)
+     - 0 at global routing
+     - 0 after 7 router passes (1 h 42 min, 14 threads)
+     - 312.4 x 156.3
 
 Hold figures before the tree are those of the SRAM inputs, which the clock tree stage repairs. Runs r01 and r02 were made with the flow
 scripts of commit ``da30cc8`` in their working state of the time; r03 with that commit's scripts.

@@ -10,7 +10,7 @@ bank and the estimate buffers.
 
 ![Routed layout](runs/layout_routed.png)
 
-Routed layout of run r17 before its ECO round (`make routed-picture`, from its GDS): M2 blue, M3 green, M4 orange,
+Routed layout of run r17 after its ECO round (r17e; `make routed-picture`, from its GDS): M2 blue, M3 green, M4 orange,
 M5 magenta, M6 teal and M7 red, drawn in that order, with the SRAM outlines in black along the south edge and the
 two estimate buffers stacked at the east end. M6 carries most horizontal wiring over the macros and over the lanes
 in the north half.
@@ -20,9 +20,10 @@ runs/r17_estimate_output_balance_routing.rst): rebuilt from synthesis with the e
 their clock gate, gate balancing that settles, the stacked estimate buffers 1.08 um apart and more of M2 to M4 kept
 back at global routing. Detailed routing ended with **no violation** after seven passes in 1 h 32 min on 14
 threads (r15: one left after 64 passes, 3 h 41 min on 10), peaking at 46.6 GB. Extracted, without the ECO round,
-setup is -136.1 ps (lane stage 6) and hold -42.9 ps, so slack is the main miss; the ECO round's repair reads
-+0.6 ps and -27.8 ps before its routing, and routing the touched nets alone filled the machine's memory. No
-`signoff run` has been made on r17: the figures below that name signoff are r15's subset (DRC, LVS, IR drop,
+setup was -136.1 ps (lane stage 6) and hold -42.9 ps. The ECO round (r17e), which repairs on the extracted
+parasitics and then routes every net again from its guides (routing the touched nets alone filled the machine's
+memory), ended with no routing violation and brings the extracted slack to **setup -37.2 ps and hold -9.9 ps**
+(one endpoint), so slack is still the main miss. No whole `signoff run` has been made on r17: the figures below that name signoff are r15's subset (DRC, LVS, IR drop,
 placement, grid, macros, power, corners and parasitics passed there; runs/r15_outline_grid_gate_copies.rst), and
 the last whole `signoff run`, recorded in `runs/signoff.csv`, is still r10's. Every figure below names the run or
 check that produced it. The figures of this README come from commit `4a0f69e` and its runs; bench, coverage and
@@ -42,8 +43,8 @@ a report, a review row or a failing test, named in its commit.
 | Clock `clk_core` | 1228.8 MHz (813.8 ps) at SS, 0.63 V, 100 C | placed WNS -23.3 ps, TNS -0.36 ns, ideal clocks | r07 |
 | Placed slack within 5% of the period | WNS no worse than -41 ps after placement | met: -23.3 ps (-21.3 ps at global placement) | r07 |
 | Slack after the clock tree | no negative slack at sign-off | setup +0.1 ps, hold +6.0 ps (placement parasitics); at global routing after its repair -168.6 ps and -61.9 ps (hold buffers of the scan paths on shared nets, see Open) | r17 |
-| SRAM clocks | set early at SS, SRAM input hold checked at FF | after the tree 315 to 378 ps at SS, every SRAM input meets hold at FF (worst +9.2 ps); after routing, extracted: 281 to 357 ps, hold at FF met but at window 3 (-0.4 ps; r15: -15.5 ps at window 2) | r17 (`clock_report.tcl`) |
-| Port registers near the clock mean | within 5% of the period (40.7 ps) of the mean register arrival | signoff: 66 of 1,250 port registers outside at SS, worst +60.9 ps (estimate output; r10: 136, +111.6 ps); clock slew 107.5 ps at TT on 27 pins against 60 ps (r10: 161.6 ps on 47). r17, extracted, own clock report: 152 outside (113 estimate output, 34 pilot intake) | r15 (signoff), r17 |
+| SRAM clocks | set early at SS, SRAM input hold checked at FF | after the tree 315 to 378 ps at SS, every SRAM input meets hold at FF (worst +9.2 ps); after routing and the ECO round, extracted: 282 to 357 ps, every SRAM input meets hold at FF (worst +9.3 ps, window 3; r15: -15.5 ps at window 2) | r17e (`clock_report.tcl`) |
+| Port registers near the clock mean | within 5% of the period (40.7 ps) of the mean register arrival | signoff: 66 of 1,250 port registers outside at SS, worst +60.9 ps (estimate output; r10: 136, +111.6 ps); clock slew 107.5 ps at TT on 27 pins against 60 ps (r10: 161.6 ps on 47). r17e, extracted, own clock report: 157 outside (116 estimate output, 36 pilot intake) | r15 (signoff), r17e |
 | Global routing | no overflow | 0 overflow, 1.253 m of wire (M2 53%, M6 38% of their resources, with 0.6 of M2 kept back) | r17 |
 | Detailed routing | no violation | met by the router: 0 after 7 passes (32,892, 4,159, 2,585, 71, 7, 7, 0), 1 h 32 min and 46.6 GB on 14 threads (r15: 1 after 64 passes, 3 h 41 min, 43.3 GB on 10); signoff's routing check not yet run on r17 | r17 |
 | Lane latency | at most 13 cycles, equal for every lane | 12 cycles, asserted in the RTL; CI runs the assertions at 2, 4 and 6 lanes | bench, CI |
@@ -52,13 +53,13 @@ a report, a review row or a failing test, named in its commit.
 | Throughput at 2 and 6 lanes | scales inversely | 210,069 and 79,030 cycles; all nine runs pass at 2, 4 and 6 lanes with the RTL assertions on | `make bench-lanes` |
 | Intake rate, lanes idle | one pilot a cycle | 1000 per mille | bench |
 | Cells | about 50,000 placed; sign-off allows 1.5 times the limit file's 100,000 synthesized | 123,414 synthesized (r07: 123,018), 144,496 cells after routing with the tree, repair and hold buffers | r17 |
-| SLVT share | at most 32% of cells | 10.7% of 144,496 cells after routing (vt_share) | r17 |
+| SLVT share | at most 32% of cells | 10.7% of 145,195 cells after the ECO round (vt_share) | r17e |
 | Broadcast and stall fanout | at most 32 loads a register after placement | passed (chain_fanout), and again on the routed database | r07, r15, r17 |
 | Scan chains | 17, chain 16 on `clk_ring`, lengths within 10% | 17 chains: 1,009 or 1,010 flip-flops on `clk_core`, 1,021 on `clk_ring`, 1.2% apart; each traced from `scan_in` to its gated `scan_out` | r07 |
 | Coverage | 90% of lines and branches | 99.5% of lines, 99.3% of branches (RTL of `eafd60a`); CI passes coverage on `98fd35a` | CI |
 | Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20, 3 survivors (below; the same three in CI on `98fd35a`) | CI |
 | Bench on RTL | every run bit-exact against the model | 10 of 10 runs pass | CI |
-| Setup and hold at SS and FF, both modes | no negative slack | signoff, extracted, no ECO round: setup -115.8 ps (func, SS, 203 endpoints), -3.1 ps (shift, SS, from rst_ring_n; r10 -322.2 ps), hold -40.4 ps (FF, 634 endpoints). r17, extracted, own report, no ECO round: setup -136.1 ps, hold -42.9 ps; its ECO repair reads +0.6 ps and -27.8 ps before routing (estimate) | r15 (signoff), r17 |
+| Setup and hold at SS and FF, both modes | no negative slack | signoff, extracted, no ECO round: setup -115.8 ps (func, SS, 203 endpoints), -3.1 ps (shift, SS, from rst_ring_n; r10 -322.2 ps), hold -40.4 ps (FF, 634 endpoints). r17 extracted, own report: -136.1 ps and -42.9 ps before the ECO round, -37.2 ps (TNS -0.38 ns, lane stage 5) and -9.9 ps (one scan input of window 2) after it | r15 (signoff), r17e |
 | Static IR drop | 3% per rail; the block's own budget 1.5% | signoff: VSS 1.29%, VDD 1.54% (r10: 3.05%, 1.81%); VDD is 0.04 points over the block's own budget | r15 |
 | DRC, LVS, antennas | clean | signoff: DRC passes (no class beyond a stock block's; r10 had 178 M8.S.1 and 90 V8.S.1-2), LVS passes; antennas: the kit has no antenna rules | r15 |
 | Electrical | Liberty's slew and capacitance limits, a buffer at every port | 231 pins over the slew limit at SS (r10: 3,596, 2,795 of them scan enable pins), 43 at TT, 29 at FF; 21 scan ports without a port buffer | r15 |
@@ -113,20 +114,20 @@ Open (every sign-off miss stands in `signoff/pending` with its figure):
 - Sign-off: the last whole run (r10) failed; r15's subset left slack, clocks, electrical and routing open, and no
   `signoff run` has been made on r17 yet. Every miss stands in `signoff/pending` with r15's figure, and r17's
   own figures beside it where r17 measured them.
-- Timing: r17 after extraction, without the ECO round: setup -136.1 ps (lane stage 6; stages 3 and 5 at -30.3 and
-  -39.6 ps), hold -42.9 ps. Global routing's repair reached -0.05 ps of setup, but its hold repair (63 minutes)
-  and the tree's 11,504 hold buffers sit on nets that a flip-flop's QN shares between the next stage's logic and
-  the next scan input: on the worst path a BUFx2 hold buffer costs 195 ps, and the stage ended at -168.6 ps. The
-  scan inputs' hold fixes need a branch of their own.
-- ECO stage: its repair on r17's extracted parasitics reads +0.6 ps of setup and -27.8 ps of hold at FF (699
-  cells added, 1,400 nets to route). Routing only the touched nets found no violation in the first fifth of the
-  router's first pass but took the machine's 47 GB by then, and was stopped (r16's attempt on r15 had also filled
-  the memory, with 2.4 million violations). Routing every net again from its guides (`FLOW_ECO_REROUTE = all`)
-  costs a whole detailed routing (92 minutes on r17). A flavour-only ECO was tried and dropped in r15: after
-  `replace_cell` on the SPEF-annotated block the session's slack could not be trusted
-  (runs/r15_outline_grid_gate_copies.rst).
-- Clock tree: the gate balancing now settles (r17: 192, 75, 31, 27 and 18 gates moved), but 152 port registers lie
-  outside the 40.7 ps window after routing (r15: 73). The estimate output's registers, now on the free clock, hang
+- Timing: r17e, extracted after the ECO round: setup -37.2 ps (TNS -0.38 ns; lane stages 5, 6 and 8 at -37.2,
+  -24.4 and -0.5 ps, the estimate output -18.5 ps, the offset unit -17.4 ps) and hold -9.9 ps at one scan input of
+  window 2. Before the round (r17): -136.1 ps and -42.9 ps. Global routing's repair had reached -0.05 ps of setup,
+  but its hold repair (63 minutes) and the tree's 11,504 hold buffers sit on nets that a flip-flop's QN shares
+  between the next stage's logic and the next scan input: on the worst path a BUFx2 hold buffer cost 195 ps, and
+  the stage ended at -168.6 ps. The scan inputs' hold fixes need a branch of their own.
+- ECO stage: its repair estimate (+0.6 ps) was 38 ps optimistic against the extraction after its routing. Routing
+  only the touched nets found no violation in the first fifth of the router's first pass but took the machine's
+  47 GB by then, and was stopped (r16's attempt on r15 had also filled the memory, with 2.4 million violations), so
+  the stage routes every net again from its guides: 1 h 42 min on r17 at 46.6 GB, no violation. A flavour-only ECO
+  was tried and dropped in r15: after `replace_cell` on the SPEF-annotated block the session's slack could not be
+  trusted (runs/r15_outline_grid_gate_copies.rst).
+- Clock tree: the gate balancing now settles (r17: 192, 75, 31, 27 and 18 gates moved), but 157 port registers lie
+  outside the 40.7 ps window after routing and the ECO round (r17e; r15: 73). The estimate output's registers, now on the free clock, hang
   on leaf buffers whose driver stands 50 to 90 um away (about 90 ps for that level); the pilot intake's hang on
   gate copies left early. Cutting gate groups by span alone (184 copies) gives each lane 13 to 30 gate copies,
   whose spread makes hold misses on functional paths too.
@@ -143,9 +144,9 @@ Open (every sign-off miss stands in `signoff/pending` with its figure):
 - The design has about 123,000 cells against the plan's 50,000. Each filter lane alone is about 13,500 cells. Two
   lanes would come nearest 50,000 cells but miss the throughput goal, so the lane count stays at four.
 - `make signoff` has not been run as one command from a clean checkout. r17's stages took 3 h 38 min on this
-  machine (synthesis to the tree 33 minutes, global routing and its repair 85, detailed routing 92, final 7); an ECO
-  round that routes every net again adds about 1 h 40 min, which leaves no room for the sign-off run (81 minutes on
-  r10's database) within the 5 h 30 min aim.
+  machine (synthesis to the tree 33 minutes, global routing and its repair 85, detailed routing 92, final 7), and
+  its ECO round 1 h 53 min, so the flow alone takes the 5 h 30 min aim before the sign-off run (81 minutes on r10's
+  database).
 
 Mutant survivors (signoff `mutants` on the RTL of `eafd60a`, and the same three in CI on `98fd35a`):
 
