@@ -104,11 +104,6 @@ remove_fillers
 global_route -start_incremental
 step_done open_routes
 
-# Repair slew and capacitance at both corners
-# The resizer warns that it estimates the untouched nets' wires from their global routes (EST-0027); their
-# extracted parasitics stay in use for timing.
-repair_design
-step_done repair_design
 
 # Buffer every port that meets logic directly
 # The scan chains are stitched after the port buffers are placed, so their ports reach a flip-flop's scan input or
@@ -152,6 +147,13 @@ set buffered_ports [buffer_bare_ports]
 puts $report [format "round %d ports_buffered %d %s" $round [llength $buffered_ports] [join $buffered_ports " "]]
 flush $report
 step_done port_buffers
+
+# Repair slew and capacitance at both corners, the new port buffers' nets included
+# The resizer warns that it estimates the untouched nets' wires from their global routes (EST-0027); their
+# extracted parasitics stay in use for timing. It runs after the port buffers: run r17e repaired first, and the
+# scan_out port buffers then stood at the ports, 0.80 ns of slew at SS on their inputs at the end of long nets.
+repair_design
+step_done repair_design
 
 # Repair setup, then hold, at both corners
 # The resizer keeps the extracted parasitics of nets it leaves alone and estimates the others from global routes.

@@ -364,6 +364,33 @@ pass. The clock report (SS): ``clk_core`` registers 308.0 to 510.2 ps, SRAM cloc
 SRAM input meeting hold at FF (worst +9.3 ps, window 3), and 157 port registers outside the window (116 of the
 estimate output, 36 of the pilot intake), since the round changes no clock net.
 
+Sign-off checks on r17e (subset)
+--------------------------------
+
+``signoff run signoff/hanoi_chest.toml -D work=<r17e's flow folder> -j 12 --only
+lock,routing,slack,electrical,clocks``, no ``--record``, since the run is not whole. The two that ended before the
+session did:
+
+::
+
+    OPEN  electrical   7 of 13 items passed, 861 s
+            fail slew/func/SS: 67 pins over; worst port_buffer_scan_out_15_32092/A 0.8017 ns (at most 0.32),
+                 port_buffer_scan_out_13_32090/A 0.7506 ns (at most 0.32)
+            (the same at TT and FF, and in shift)
+    OPEN  slack        33 of 36 items passed, 862 s
+            fail setup/func/SS: -0.037242 ns (at least 0), gen_lane[0].u_filter_lane/stage4_carry[98]$_DFF_P_/QN to
+                 gen_lane[0].u_filter_lane/stage5_products[117]$_DFF_P_/D; 26 of 35452 endpoints miss, by 0.3715 ns
+                 in all
+            fail hold/func/FF: -0.012337 ns (at least 0), gen_lane[0].u_filter_lane/stage5_products[80]$_DFF_P_/QN
+                 to u_window2.queue_first_word[37]$_DFF_P_/SI; 1 of 35313 endpoints miss
+            fail hold/shift/FF: the same path
+
+Shift-mode setup now passes (r15: -3.1 ps from ``rst_ring_n``). Sign-off's slack agrees with the ECO stage's own
+extraction to the picosecond in setup and reads hold 2.4 ps worse. The slew misses fell from r15's 231 to 67, and
+the worst are the ECO stage's own scan_out port buffers: they stand at the ports, and the stage had repaired slew
+before inserting them, so their input nets stay long and weakly driven. ``flow/eco.tcl`` now repairs after the
+port buffers are in; no run has used that order yet.
+
 What follows
 ------------
 

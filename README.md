@@ -23,7 +23,9 @@ threads (r15: one left after 64 passes, 3 h 41 min on 10), peaking at 46.6 GB. E
 setup was -136.1 ps (lane stage 6) and hold -42.9 ps. The ECO round (r17e), which repairs on the extracted
 parasitics and then routes every net again from its guides (routing the touched nets alone filled the machine's
 memory), ended with no routing violation and brings the extracted slack to **setup -37.2 ps and hold -9.9 ps**
-(one endpoint), so slack is still the main miss. No whole `signoff run` has been made on r17: the figures below that name signoff are r15's subset (DRC, LVS, IR drop,
+(one endpoint), so slack is still the main miss. A `signoff run` subset on r17e agrees: setup -37.2 ps (26
+endpoints), hold -12.3 ps at FF (one endpoint), shift-mode setup met, and 67 pins over the slew limit, the worst
+at the ECO stage's own scan_out port buffers. No whole `signoff run` has been made on r17: the figures below that name signoff are r15's subset (DRC, LVS, IR drop,
 placement, grid, macros, power, corners and parasitics passed there; runs/r15_outline_grid_gate_copies.rst), and
 the last whole `signoff run`, recorded in `runs/signoff.csv`, is still r10's. Every figure below names the run or
 check that produced it. The figures of this README come from commit `4a0f69e` and its runs; bench, coverage and
@@ -62,7 +64,7 @@ a report, a review row or a failing test, named in its commit.
 | Setup and hold at SS and FF, both modes | no negative slack | signoff, extracted, no ECO round: setup -115.8 ps (func, SS, 203 endpoints), -3.1 ps (shift, SS, from rst_ring_n; r10 -322.2 ps), hold -40.4 ps (FF, 634 endpoints). r17 extracted, own report: -136.1 ps and -42.9 ps before the ECO round, -37.2 ps (TNS -0.38 ns, lane stage 5) and -9.9 ps (one scan input of window 2) after it | r15 (signoff), r17e |
 | Static IR drop | 3% per rail; the block's own budget 1.5% | signoff: VSS 1.29%, VDD 1.54% (r10: 3.05%, 1.81%); VDD is 0.04 points over the block's own budget | r15 |
 | DRC, LVS, antennas | clean | signoff: DRC passes (no class beyond a stock block's; r10 had 178 M8.S.1 and 90 V8.S.1-2), LVS passes; antennas: the kit has no antenna rules | r15 |
-| Electrical | Liberty's slew and capacitance limits, a buffer at every port | 231 pins over the slew limit at SS (r10: 3,596, 2,795 of them scan enable pins), 43 at TT, 29 at FF; 21 scan ports without a port buffer | r15 |
+| Electrical | Liberty's slew and capacitance limits, a buffer at every port | signoff: 67 pins over the slew limit at SS, 66 at TT, 67 at FF (r15: 231, r10: 3,596), worst 0.80 ns at the inputs of the ECO stage's scan_out port buffers; every port buffered by the ECO stage | r17e (signoff subset) |
 | Power | reported | 103.0 mW on signoff's workload at TT (60.5 internal, 23.3 switching, 16.6 of it in the clock network, 1.2 leakage; r10: 102.3 mW) | r15 |
 
 ## Status
@@ -137,7 +139,9 @@ Open (every sign-off miss stands in `signoff/pending` with its figure):
   46.6 GB, over the 40 GB aim, with the machine's swap in use. M2 holds 56% of the first pass's violations although
   global routing left it 18% less wire, so they lie where cell pins meet the M2 rails, not in the through traffic.
 - Power grid: closed for sign-off in r15 (DRC and IR pass); VDD's 1.54% is 0.04 points over the block's own budget.
-- Electrical: 231 pins over the slew limit at SS in r15 (r10: 3,596); the scan enable tree is repaired since the
+- Electrical: 67 pins over the slew limit at SS in r17e's signoff subset (r15: 231, r10: 3,596), the worst at the
+  ECO stage's scan_out port buffers (0.80 ns at their inputs), which it inserted after its slew repair; the stage
+  now repairs after inserting them, not yet run. The scan enable tree is repaired since the
   flow reads the test controls free.
 - Views read-back: the timing models' clock-to-output at the port registers reads up to 11.7 ps (SS) and 5.3 ps
   (FF) later than the block's own timing, so `make views-check` fails on r10; the cause is not found.
