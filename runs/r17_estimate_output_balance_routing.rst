@@ -368,8 +368,8 @@ Sign-off checks on r17e (subset)
 --------------------------------
 
 ``signoff run signoff/hanoi_chest.toml -D work=<r17e's flow folder> -j 12 --only
-lock,routing,slack,electrical,clocks``, no ``--record``, since the run is not whole. The two that ended before the
-session did:
+lock,routing,slack,electrical,clocks``, no ``--record``, since the run is not whole. Slack and electrical ended
+first:
 
 ::
 
@@ -384,6 +384,22 @@ session did:
             fail hold/func/FF: -0.012337 ns (at least 0), gen_lane[0].u_filter_lane/stage5_products[80]$_DFF_P_/QN
                  to u_window2.queue_first_word[37]$_DFF_P_/SI; 1 of 35313 endpoints miss
             fail hold/shift/FF: the same path
+
+The clock check ended next:
+
+::
+
+    OPEN  clocks       11 of 16 items passed, 2168 s
+            fail port_skew/func/SS/clk_core: 0.091278 ns (at most 0.04069),
+                 gen_lane[0].u_filter_lane/stage5_products[32]$_DFF_P_/CLK at 0.432, mean 0.3407;
+                 93 of 1252 port registers over
+            fail slew/func/TT: 76.875 ps (at most 60), gen_lane[0].u_filter_lane/stage6_accumulators[98]$_DFF_P_/CLK;
+                 21 of 17179 pins over
+            (port skew also at TT, 35 over, and FF, 1 over; clock slew also in shift)
+
+Against r15 the clock slew fell from 107.5 ps on 27 pins to 76.9 ps on 21, and the port registers outside the
+window rose from 66 to 93 in sign-off's count (the own report, which counts the clock gates' enables too, reads
+157). The worst now is a lane register on a gate copy, not the estimate output.
 
 Shift-mode setup now passes (r15: -3.1 ps from ``rst_ring_n``). Sign-off's slack agrees with the ECO stage's own
 extraction to the picosecond in setup and reads hold 2.4 ps worse. The slew misses fell from r15's 231 to 67, and

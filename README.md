@@ -46,7 +46,7 @@ a report, a review row or a failing test, named in its commit.
 | Placed slack within 5% of the period | WNS no worse than -41 ps after placement | met: -23.3 ps (-21.3 ps at global placement) | r07 |
 | Slack after the clock tree | no negative slack at sign-off | setup +0.1 ps, hold +6.0 ps (placement parasitics); at global routing after its repair -168.6 ps and -61.9 ps (hold buffers of the scan paths on shared nets, see Open) | r17 |
 | SRAM clocks | set early at SS, SRAM input hold checked at FF | after the tree 315 to 378 ps at SS, every SRAM input meets hold at FF (worst +9.2 ps); after routing and the ECO round, extracted: 282 to 357 ps, every SRAM input meets hold at FF (worst +9.3 ps, window 3; r15: -15.5 ps at window 2) | r17e (`clock_report.tcl`) |
-| Port registers near the clock mean | within 5% of the period (40.7 ps) of the mean register arrival | signoff: 66 of 1,250 port registers outside at SS, worst +60.9 ps (estimate output; r10: 136, +111.6 ps); clock slew 107.5 ps at TT on 27 pins against 60 ps (r10: 161.6 ps on 47). r17e, extracted, own clock report: 157 outside (116 estimate output, 36 pilot intake) | r15 (signoff), r17e |
+| Port registers near the clock mean | within 5% of the period (40.7 ps) of the mean register arrival | signoff: 66 of 1,250 port registers outside at SS, worst +60.9 ps (estimate output; r10: 136, +111.6 ps); clock slew 107.5 ps at TT on 27 pins against 60 ps (r10: 161.6 ps on 47). r17e signoff subset: 93 of 1,252 port registers outside at SS, worst +91.3 ps (a lane register on a gate copy); clock slew 76.9 ps at TT on 21 pins; own clock report: 157 outside (116 estimate output, 36 pilot intake) | r15 (signoff), r17e |
 | Global routing | no overflow | 0 overflow, 1.253 m of wire (M2 53%, M6 38% of their resources, with 0.6 of M2 kept back) | r17 |
 | Detailed routing | no violation | met by the router: 0 after 7 passes (32,892, 4,159, 2,585, 71, 7, 7, 0), 1 h 32 min and 46.6 GB on 14 threads (r15: 1 after 64 passes, 3 h 41 min, 43.3 GB on 10); signoff's routing check not yet run on r17 | r17 |
 | Lane latency | at most 13 cycles, equal for every lane | 12 cycles, asserted in the RTL; CI runs the assertions at 2, 4 and 6 lanes | bench, CI |
