@@ -319,6 +319,12 @@ check_placement
 global_connect
 step_done fill
 
+# Save the routed database before extraction
+# extract_parasitics drops the router's patch wires, so a database written after it broke the M2 minimum area
+# 31,992 times in run r17e's sign-off routing check. The saved database becomes the result below.
+set routed_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)-routed.odb
+write_db $routed_db
+
 # Extract the repaired database
 read_extracted
 report_slack after
@@ -329,8 +335,8 @@ step_done extract_output
 # A round may not add routing violations to its input; the sign-off run judges those that stay
 close $report
 if {$violations > $input_violations} {
-  write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)-failed.odb
+  file rename -force $routed_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)-failed.odb
   error "eco: $violations routing violations after detailed routing, $input_violations before"
 }
-write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
+file rename -force $routed_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc

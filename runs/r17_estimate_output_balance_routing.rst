@@ -401,6 +401,21 @@ Against r15 the clock slew fell from 107.5 ps on 27 pins to 76.9 ps on 21, and t
 window rose from 66 to 93 in sign-off's count (the own report, which counts the clock gates' enables too, reads
 157). The worst now is a lane register on a gate copy, not the estimate output.
 
+The routing check ended last, 56 minutes in:
+
+::
+
+    OPEN  routing      4 of 20 items passed, 3350 s
+            fail rules/Min_Area/M2: 31992 in .../routing/violations.txt
+            fail rules/Corner_Spacing/M3: 8634, M4: 3493, M5: 1646, M2: 932, M6: 19, M7: 2
+            fail rules/Lef58EolKeepOut/M4: 18, M2: 3; Lef58SpacingEndOfLine/M4: 6; Metal_Spacing/M4: 2, M2: 1
+            and 4 more in report.json
+            note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+The ECO stage wrote its database after its closing extraction, which dropped the router's patch wires, so the
+router's clean result (no violation) does not survive in ``5_4_eco.odb``. ``flow/eco.tcl`` now writes the
+database before that extraction; no run has used it yet, and r17e's routing stands failed.
+
 Shift-mode setup now passes (r15: -3.1 ps from ``rst_ring_n``). Sign-off's slack agrees with the ECO stage's own
 extraction to the picosecond in setup and reads hold 2.4 ps worse. The slew misses fell from r15's 231 to 67, and
 the worst are the ECO stage's own scan_out port buffers: they stand at the ports, and the stage had repaired slew

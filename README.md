@@ -25,7 +25,9 @@ parasitics and then routes every net again from its guides (routing the touched 
 memory), ended with no routing violation and brings the extracted slack to **setup -37.2 ps and hold -9.9 ps**
 (one endpoint), so slack is still the main miss. A `signoff run` subset on r17e agrees: setup -37.2 ps (26
 endpoints), hold -12.3 ps at FF (one endpoint), shift-mode setup met, and 67 pins over the slew limit, the worst
-at the ECO stage's own scan_out port buffers. No whole `signoff run` has been made on r17: the figures below that name signoff are r15's subset (DRC, LVS, IR drop,
+at the ECO stage's own scan_out port buffers. Its routing check fails on r17e (31,992 M2 minimum-area and about
+14,700 corner-spacing markers): the ECO stage wrote its database after an extraction that drops the router's patch
+wires, which `flow/eco.tcl` now avoids (not yet run). No whole `signoff run` has been made on r17: the figures below that name signoff are r15's subset (DRC, LVS, IR drop,
 placement, grid, macros, power, corners and parasitics passed there; runs/r15_outline_grid_gate_copies.rst), and
 the last whole `signoff run`, recorded in `runs/signoff.csv`, is still r10's. Every figure below names the run or
 check that produced it. The figures of this README come from commit `4a0f69e` and its runs; bench, coverage and
@@ -48,7 +50,7 @@ a report, a review row or a failing test, named in its commit.
 | SRAM clocks | set early at SS, SRAM input hold checked at FF | after the tree 315 to 378 ps at SS, every SRAM input meets hold at FF (worst +9.2 ps); after routing and the ECO round, extracted: 282 to 357 ps, every SRAM input meets hold at FF (worst +9.3 ps, window 3; r15: -15.5 ps at window 2) | r17e (`clock_report.tcl`) |
 | Port registers near the clock mean | within 5% of the period (40.7 ps) of the mean register arrival | signoff: 66 of 1,250 port registers outside at SS, worst +60.9 ps (estimate output; r10: 136, +111.6 ps); clock slew 107.5 ps at TT on 27 pins against 60 ps (r10: 161.6 ps on 47). r17e signoff subset: 93 of 1,252 port registers outside at SS, worst +91.3 ps (a lane register on a gate copy); clock slew 76.9 ps at TT on 21 pins; own clock report: 157 outside (116 estimate output, 36 pilot intake) | r15 (signoff), r17e |
 | Global routing | no overflow | 0 overflow, 1.253 m of wire (M2 53%, M6 38% of their resources, with 0.6 of M2 kept back) | r17 |
-| Detailed routing | no violation | met by the router: 0 after 7 passes (32,892, 4,159, 2,585, 71, 7, 7, 0), 1 h 32 min and 46.6 GB on 14 threads (r15: 1 after 64 passes, 3 h 41 min, 43.3 GB on 10); signoff's routing check not yet run on r17 | r17 |
+| Detailed routing | no violation | met by the router: 0 after 7 passes (32,892, 4,159, 2,585, 71, 7, 7, 0), 1 h 32 min and 46.6 GB on 14 threads (r15: 1 after 64 passes, 3 h 41 min, 43.3 GB on 10); signoff's routing check fails on r17e, whose ECO stage dropped the patch wires (31,992 M2 minimum-area markers) | r17, r17e (signoff subset) |
 | Lane latency | at most 13 cycles, equal for every lane | 12 cycles, asserted in the RTL; CI runs the assertions at 2, 4 and 6 lanes | bench, CI |
 | Pass-through latency | exactly 2 cycles | 2 cycles on every cycle of the pass_through run, and on the routed netlist, cycle-exact against the RTL | bench, `make netlist-latency` on r15 |
 | Throughput, 273-PRB slot | at most 110,000 cycles at four lanes | 105,238 cycles (bench_slot_cycles) | bench |
