@@ -2,8 +2,13 @@
 
 # Repair rounds on the routed database, each in its own session
 FLOW_ECO_ROUNDS ?= 1
-FLOW_ECO_SETUP_MOVES ?= vt_swap,sizeup,swap
+FLOW_ECO_SETUP_MOVES ?= unbuffer,vt_swap,sizeup,swap,buffer
 FLOW_ECO_HOLD ?= 1
+# Setup margin of both repairs (ps); the hold margin is the flow's HOLD_SLACK_MARGIN
+FLOW_ECO_SETUP_MARGIN ?= 20
+# Surplus hold buffers off setup-critical paths first (flow/eco_unhold.tcl), keeping this much hold (ps)
+FLOW_ECO_UNHOLD ?= 1
+FLOW_ECO_UNHOLD_HOLD_MARGIN ?= 15
 FLOW_ECO_PORT_BUFFER ?= BUFx4_ASAP7_75t_R
 # Nets routed again after repair: all of them (from their global routes), or only those whose pins changed
 FLOW_ECO_REROUTE ?= all
@@ -13,11 +18,12 @@ FLOW_ECO_REPORT := $(FLOW_CHECKS)/eco_timing.txt
 
 $(FLOW_STAMPS)/eco: FORCE
 	@mkdir -p $(FLOW_WORK)
-	@printf 'FLOW_ECO_ROUNDS=%s\nFLOW_ECO_SETUP_MOVES=%s\nFLOW_ECO_HOLD=%s\nFLOW_ECO_PORT_BUFFER=%s\nFLOW_ECO_REROUTE=%s\nDETAILED_ROUTE_END_ITERATION=%s\n' \
+	@printf 'FLOW_ECO_ROUNDS=%s\nFLOW_ECO_SETUP_MOVES=%s\nFLOW_ECO_HOLD=%s\nFLOW_ECO_PORT_BUFFER=%s\nFLOW_ECO_REROUTE=%s\nDETAILED_ROUTE_END_ITERATION=%s\nFLOW_ECO_SETUP_MARGIN=%s\nFLOW_ECO_UNHOLD=%s\nFLOW_ECO_UNHOLD_HOLD_MARGIN=%s\n' \
 	  $(FLOW_ECO_ROUNDS) $(FLOW_ECO_SETUP_MOVES) $(FLOW_ECO_HOLD) $(FLOW_ECO_PORT_BUFFER) $(FLOW_ECO_REROUTE) \
-	  $(FLOW_ROUTE_PASSES) \
+	  $(FLOW_ROUTE_PASSES) $(FLOW_ECO_SETUP_MARGIN) $(FLOW_ECO_UNHOLD) $(FLOW_ECO_UNHOLD_HOLD_MARGIN) \
 	  > $(FLOW_WORK)/eco_settings.txt
-	@$(FLOW_STAMP) $@ $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/scripts/flow/eco_report.py $(FLOW_WORK)/eco_settings.txt
+	@$(FLOW_STAMP) $@ $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/eco_unhold.tcl \
+	  $(FLOW_ROOT)/scripts/flow/eco_report.py $(FLOW_ROOT)/constraints/flow.sdc $(FLOW_WORK)/eco_settings.txt
 
 eco: $(FLOW_RESULTS)/5_4_eco.odb
 
@@ -30,7 +36,8 @@ $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/eco
 	for round in $$(seq $(FLOW_ECO_ROUNDS)); do \
 	  ECO_INPUT=$$input ECO_OUTPUT=5_4_eco_$$round ECO_ROUND=$$round ECO_REPORT=$(FLOW_ECO_REPORT) \
 	    ECO_SETUP_MOVES=$(FLOW_ECO_SETUP_MOVES) ECO_HOLD=$(FLOW_ECO_HOLD) ECO_PORT_BUFFER=$(FLOW_ECO_PORT_BUFFER) \
-	    ECO_REROUTE=$(FLOW_ECO_REROUTE) \
+	    ECO_REROUTE=$(FLOW_ECO_REROUTE) ECO_SETUP_MARGIN=$(FLOW_ECO_SETUP_MARGIN) ECO_UNHOLD=$(FLOW_ECO_UNHOLD) \
+	    ECO_UNHOLD_HOLD_MARGIN=$(FLOW_ECO_UNHOLD_HOLD_MARGIN) \
 	    DETAILED_ROUTE_END_ITERATION=$(FLOW_ROUTE_PASSES) \
 	    $(FLOW_ORFS) RUN_LOG_NAME_STEM=5_4_eco_$$round run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl || exit 1; \
 	  input=5_4_eco_$$round; \

@@ -26,15 +26,20 @@ proc step_done {name} {
   set step_start [clock milliseconds]
 }
 
+source [file join [file dirname [info script]] eco_unhold.tcl]
+
 # Extract the routed wires and read them at each corner
 # The SDC is read again afterwards, because its port budgets count from the clock arrivals of these parasitics.
 define_process_corner -ext_model_index 0 X
 set spef $::env(OBJECTS_DIR)/$::env(ECO_OUTPUT).spef
-proc read_extracted {} {
+proc extract {} {
   global spef
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
   file delete $::env(DESIGN_NAME).totCap
+}
+proc read_extracted {} {
+  global spef
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
@@ -87,6 +92,15 @@ proc net_pins {} {
   return $pins
 }
 
+# Extract, take out the filler cells and open the global routes
+# The extracted parasitics are read over estimates from the global routes. A net that repair changes loses its
+# extracted parasitics and is estimated again from its new global route. Without the estimates first, the resizer
+# took such nets as bare pins (EST-0027, "using wire load models"; the platform has none): run r17e's repair read
+# +0.6 ps of setup, and its new hold buffers, judged without their wires, left -37.2 ps after routing.
+extract
+remove_fillers
+global_route -start_incremental
+estimate_parasitics -global_routing
 read_extracted
 report_slack before
 step_done extract_input
@@ -99,11 +113,13 @@ foreach inst [$block getInsts] {
 set pins_before [net_pins]
 step_done record
 
-# Take out the filler cells and open the global routes
-remove_fillers
-global_route -start_incremental
-step_done open_routes
 
+# Repair slew and capacitance at both corners
+# The resizer warns that it estimates the untouched nets' wires from their global routes (EST-0027); their
+# extracted parasitics stay in use for timing. This first repair also sets up the detailed placer's grid, without
+# which insert_buffer stops in its legality check (signal 8, run r17f's first attempt).
+repair_design
+step_done repair_design
 
 # Buffer every port that meets logic directly
 # The scan chains are stitched after the port buffers are placed, so their ports reach a flip-flop's scan input or
@@ -148,20 +164,37 @@ puts $report [format "round %d ports_buffered %d %s" $round [llength $buffered_p
 flush $report
 step_done port_buffers
 
-# Repair slew and capacitance at both corners, the new port buffers' nets included
-# The resizer warns that it estimates the untouched nets' wires from their global routes (EST-0027); their
-# extracted parasitics stay in use for timing. It runs after the port buffers: run r17e repaired first, and the
-# scan_out port buffers then stood at the ports, 0.80 ns of slew at SS on their inputs at the end of long nets.
+# Repair slew and capacitance again for the port buffers' nets
+# Run r17e repaired only before buffering the ports, and its scan_out port buffers then stood at the ports with
+# 0.80 ns of slew at SS on their inputs, at the end of long nets.
 repair_design
-step_done repair_design
+step_done repair_ports
+
+# Take surplus hold buffers off setup-critical paths (flow/eco_unhold.tcl)
+# A hold buffer goes where one of its loads misses the repair's setup margin and keeps ECO_UNHOLD_HOLD_MARGIN of
+# hold without it; the hold repair below gives the loads that needed the delay buffers of their own.
+if {$::env(ECO_UNHOLD)} {
+  lassign [remove_surplus_hold_buffers $::env(ECO_SETUP_MARGIN) $::env(ECO_UNHOLD_HOLD_MARGIN) $report] \
+    unhold_removed unhold_moved
+  puts $report [format "round %d unhold_removed %d unhold_moved %d" $round $unhold_removed $unhold_moved]
+  flush $report
+  step_done unhold
+}
 
 # Repair setup, then hold, at both corners
 # The resizer keeps the extracted parasitics of nets it leaves alone and estimates the others from global routes.
-# Setup repair only sizes cells and swaps pins. Buffering builds each net's tree from its global route, which
-# stopped on a routed net (RSZ-0074), and buffer removal crashed on the extracted parasitics (signal 11).
+# In runs r15 to r17e, which read the extracted parasitics with no estimate behind them, buffering stopped on a
+# routed net (RSZ-0074) and buffer removal crashed (signal 11). With the global-route estimates behind them, a trial
+# on r17's routed database removed and inserted buffers and reached -24.3 ps of setup, against -33.3 ps by sizing
+# alone, so ECO_SETUP_MOVES may name them.
+# Setup repair keeps ECO_SETUP_MARGIN; hold repair keeps the flow's HOLD_SLACK_MARGIN of hold and may spend setup
+# down to zero, since a hold miss fails at any clock: with the margin kept there, the same trial left one endpoint
+# at -26.4 ps of hold.
+set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
 repair_timing_helper -setup -sequence $::env(ECO_SETUP_MOVES)
 step_done repair_setup
 if {$::env(ECO_HOLD)} {
+  set ::env(SETUP_SLACK_MARGIN) 0
   repair_timing_helper -hold
   step_done repair_hold
 }
@@ -326,6 +359,7 @@ set routed_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)-routed.odb
 write_db $routed_db
 
 # Extract the repaired database
+extract
 read_extracted
 report_slack after
 step_done extract_output
