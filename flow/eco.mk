@@ -11,7 +11,7 @@ FLOW_ECO_UNHOLD ?= 1
 FLOW_ECO_UNHOLD_HOLD_MARGIN ?= 15
 FLOW_ECO_PORT_BUFFER ?= BUFx4_ASAP7_75t_R
 # Nets routed again after repair: all of them (from their global routes), or only those whose pins changed
-FLOW_ECO_REROUTE ?= all
+FLOW_ECO_REROUTE ?= touched
 FLOW_ECO_REPORT := $(FLOW_CHECKS)/eco_timing.txt
 
 .PHONY: eco
@@ -22,19 +22,24 @@ $(FLOW_STAMPS)/eco: FORCE
 	  $(FLOW_ECO_ROUNDS) $(FLOW_ECO_SETUP_MOVES) $(FLOW_ECO_HOLD) $(FLOW_ECO_PORT_BUFFER) $(FLOW_ECO_REROUTE) \
 	  $(FLOW_ROUTE_PASSES) $(FLOW_ECO_SETUP_MARGIN) $(FLOW_ECO_UNHOLD) $(FLOW_ECO_UNHOLD_HOLD_MARGIN) \
 	  > $(FLOW_WORK)/eco_settings.txt
-	@$(FLOW_STAMP) $@ $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/eco_unhold.tcl \
+	@$(FLOW_STAMP) $@ $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/eco_unhold.tcl $(FLOW_ROOT)/flow/eco_extract.tcl \
 	  $(FLOW_ROOT)/scripts/flow/eco_report.py $(FLOW_ROOT)/constraints/flow.sdc $(FLOW_WORK)/eco_settings.txt
 
 eco: $(FLOW_RESULTS)/5_4_eco.odb
 
-# Each round reads the one before, and the last round's database and SDC become the result
+# Each round reads the one before, extracted in a session of its own, and the last round's database and SDC become
+# the result.
 # A report line that does not parse fails the stage, as does a round that leaves routing violations.
 $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/eco
 	mkdir -p $(FLOW_CHECKS)
 	rm -f $(FLOW_ECO_REPORT) $@
 	input=5_route; \
 	for round in $$(seq $(FLOW_ECO_ROUNDS)); do \
-	  ECO_INPUT=$$input ECO_OUTPUT=5_4_eco_$$round ECO_ROUND=$$round ECO_REPORT=$(FLOW_ECO_REPORT) \
+	  ECO_INPUT=$$input ECO_SPEF=$(FLOW_WORK)/objects/asap7/hanoi_chest/base/$$input.spef \
+	    $(FLOW_ORFS) RUN_LOG_NAME_STEM=5_4_eco_$${round}_extract run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_extract.tcl \
+	    || exit 1; \
+	  ECO_INPUT=$$input ECO_INPUT_SPEF=$(FLOW_WORK)/objects/asap7/hanoi_chest/base/$$input.spef \
+	    ECO_OUTPUT=5_4_eco_$$round ECO_ROUND=$$round ECO_REPORT=$(FLOW_ECO_REPORT) \
 	    ECO_SETUP_MOVES=$(FLOW_ECO_SETUP_MOVES) ECO_HOLD=$(FLOW_ECO_HOLD) ECO_PORT_BUFFER=$(FLOW_ECO_PORT_BUFFER) \
 	    ECO_REROUTE=$(FLOW_ECO_REROUTE) ECO_SETUP_MARGIN=$(FLOW_ECO_SETUP_MARGIN) ECO_UNHOLD=$(FLOW_ECO_UNHOLD) \
 	    ECO_UNHOLD_HOLD_MARGIN=$(FLOW_ECO_UNHOLD_HOLD_MARGIN) \

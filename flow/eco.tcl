@@ -29,7 +29,11 @@ proc step_done {name} {
 source [file join [file dirname [info script]] eco_unhold.tcl]
 
 # Extract the routed wires and read them at each corner
-# The SDC is read again afterwards, because its port budgets count from the clock arrivals of these parasitics.
+# The input was extracted in a session of its own (flow/eco_extract.tcl): extract_parasitics rewrites every net's
+# wire and drops the router's patch wires, so a database extracted here would reach the router with about 32,000
+# M2 minimum-area gaps on nets that repair never touched (run r17e's sign-off routing check found them in its
+# output). Only the repaired database is extracted here, after it has been written.
+# The SDC is read again after the parasitics, because its port budgets count from the clock arrivals they give.
 define_process_corner -ext_model_index 0 X
 set spef $::env(OBJECTS_DIR)/$::env(ECO_OUTPUT).spef
 proc extract {} {
@@ -38,10 +42,12 @@ proc extract {} {
   write_spef $spef
   file delete $::env(DESIGN_NAME).totCap
 }
-proc read_extracted {} {
-  global spef
+proc read_extracted {path} {
+  if {![file exists $path]} {
+    error "eco: no parasitics $path"
+  }
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner $path
   }
   set ::clock_tree_built 1
   source $::env(HANOI_FLOW_SDC)
@@ -92,18 +98,17 @@ proc net_pins {} {
   return $pins
 }
 
-# Extract, take out the filler cells and open the global routes
+# Take out the filler cells, open the global routes and read the input's parasitics
 # The extracted parasitics are read over estimates from the global routes. A net that repair changes loses its
 # extracted parasitics and is estimated again from its new global route. Without the estimates first, the resizer
 # took such nets as bare pins (EST-0027, "using wire load models"; the platform has none): run r17e's repair read
 # +0.6 ps of setup, and its new hold buffers, judged without their wires, left -37.2 ps after routing.
-extract
 remove_fillers
 global_route -start_incremental
 estimate_parasitics -global_routing
-read_extracted
+read_extracted $::env(ECO_INPUT_SPEF)
 report_slack before
-step_done extract_input
+step_done read_input
 
 # Record cells and pins before repair
 set cells {}
@@ -286,10 +291,12 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/$::env
 step_done global_route
 
 # Keep only the global routes when the round reroutes every net
-# With the other nets' wires kept, the router's first pass on run r15's repaired database counted 2,367,000
-# violations at 70% of its tiles (against 13,043 at that point of r15's own first pass) and filled the machine's
-# memory, so the touched nets alone can't be routed on this block. ECO_REROUTE = all removes every signal wire and
-# routes the block again from the global routes, whose untouched nets keep their routed paths.
+# Runs r16 and r17 routed the touched nets alone on a database that the stage had extracted itself, so every
+# untouched net had lost its patch wires (on the flow's gcd design, the routed DEF's 507 patch rectangles were all
+# gone after extract_parasitics). r16's first pass counted 2,367,000 violations at 70% of its tiles, and
+# r17's filled the machine's memory by 20%. The input is now extracted in a session of its own (flow/eco_extract.tcl),
+# so its wires reach the router as the routing stage left them. ECO_REROUTE = all removes every signal wire and
+# routes the block again from the global routes, as in r17e.
 if {$::env(ECO_REROUTE) eq "all"} {
   set touched {}
   foreach net [$block getNets] {
@@ -360,7 +367,7 @@ write_db $routed_db
 
 # Extract the repaired database
 extract
-read_extracted
+read_extracted $spef
 report_slack after
 step_done extract_output
 

@@ -219,6 +219,17 @@ count (buffers and ties included) and the placed instance count (taps and repair
      - 0 at global routing
      - 0 after 7 router passes (1 h 42 min, 14 threads)
      - 312.4 x 156.3
+   * - r17f
+     - ``98fd35a``
+     - ECO round on r17 with repair on global-route estimates: repair done, its routing cut off
+     - 123,414
+     - 735 cells added by the repair
+     - -24.3 repaired (estimate)
+     - -0.12 repaired (estimate)
+     - -15.9 repaired at FF (estimate, one endpoint)
+     - not run
+     - not routed (machine shut down in the first pass)
+     - 312.4 x 156.3
 
 Hold figures before the tree are those of the SRAM inputs, which the clock tree stage repairs. Runs r01 and r02 were made with the flow
 scripts of commit ``da30cc8`` in their working state of the time; r03 with that commit's scripts.
