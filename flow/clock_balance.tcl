@@ -4,10 +4,18 @@
 # The tree builder clocks the gates on a tree of their own and balances it with delay buffers from estimates,
 # which left the gated groups from 260 to 440 ps at SS in run r04 against about 340 for the ungated registers.
 # The gate moves to an existing net of the clk_core tree, and no cell is added.
+# A gate may join a net whose driver is at most 40 um away, at a cost of 1 ps for each micron. With 80 um and
+# 0.4 ps (run r18), 26 gates and gate-tree buffers of lane 0 shared one net (clknet_3_4_0_clk_core): the gate at
+# its far end took 136 ps at the tree stage's estimate and 267 ps on global routes, one near the driver 93 and
+# 119 ps, so the worst path on global routes began 174 ps late. On r18's placement, with the scan branches and the
+# port balancing in both trees, global routes before repair gave at 80 um and 0.4 ps, and at 40 um and 1 ps:
+# setup -206.5 and -268.2 ps (totals -16.5 and -15.2 ns; the second's worst path starts at a flip-flop that drives
+# 28 fF, which repair sizes), hold -71.1 and -25.0 ps (totals -11.0 and -1.8 ns), and 129 and 7 port registers
+# outside the window.
 set block [ord::get_db_block]
 set tolerance 12.0
-set reach [expr {80 * [$block getDbUnitsPerMicron]}]
-set wire_cost 0.4
+set reach [expr {40 * [$block getDbUnitsPerMicron]}]
+set wire_cost 1.0
 
 source [file join [file dirname [info script]] clock_procs.tcl]
 

@@ -55,7 +55,8 @@ $(FLOW_STAMPS)/place: FORCE
 $(FLOW_STAMPS)/cts: FORCE
 	@$(FLOW_STAMP) $@ $(FLOW_ROOT)/flow/config_route.mk $(FLOW_ROOT)/flow/cts_prepare.tcl $(FLOW_ROOT)/flow/post_cts.tcl \
 	  $(FLOW_ROOT)/flow/clock_balance.tcl $(FLOW_ROOT)/flow/macro_clocks.tcl $(FLOW_ROOT)/flow/clock_gate_split.tcl \
-	  $(FLOW_ROOT)/flow/clock_procs.tcl $(FLOW_ROOT)/flow/clock_reparent.tcl
+	  $(FLOW_ROOT)/flow/clock_procs.tcl $(FLOW_ROOT)/flow/clock_reparent.tcl $(FLOW_ROOT)/flow/clock_port_balance.tcl \
+	  $(FLOW_ROOT)/flow/scan_branch.tcl
 
 $(FLOW_STAMPS)/grt: FORCE
 	@$(FLOW_STAMP) $@ $(FLOW_ROOT)/flow/global_route.tcl

@@ -46,6 +46,9 @@ source [file join [file dirname [info script]] clock_reparent.tcl]
 # Bring the gated register groups to the ungated ones' arrival, then read the budgets again
 source [file join [file dirname [info script]] clock_balance.tcl]
 
+# Bring the leaf buffers of ungated port registers to the mean register arrival
+source [file join [file dirname [info script]] clock_port_balance.tcl]
+
 # Move each SRAM clock to the tree net that clocks it a set time ahead of the registers
 source [file join [file dirname [info script]] macro_clocks.tcl]
 source $::env(HANOI_FLOW_SDC)
@@ -53,6 +56,9 @@ estimate_parasitics -placement
 
 # Save the tree before repair, for the clock and timing reports
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
+
+# Give scan inputs that need hold repair a branch of their own
+source [file join [file dirname [info script]] scan_branch.tcl]
 
 # Repair setup and hold, then legalise
 repair_timing_helper
