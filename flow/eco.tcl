@@ -318,19 +318,60 @@ if {$::env(ECO_REROUTE) eq "all"} {
 # Nets that keep their wires are left alone for the router's first three passes. The router can stop on a pin
 # without an access point (DRT-1231), also on a net that kept its wires; that net's wire is removed too and the
 # router runs again.
+# The error that the router raises names only its code: the pin stands in the message that it logged before, so
+# the session's log is read back. Run r19's round stopped so, 36 minutes into its routing, at a scan input
+# ("Pin gen_lane\[3\].u_filter_lane/stage8_products\[67\]$_DFF_P_/SI does not have access point"), and the
+# pattern that the stage looked for did not match it.
 # A round that moved no pin has nothing to route.
+proc unreachable_pin {message} {
+  foreach pattern {{No access point for (\S+)/([^/\s]+) } {Pin (\S+)/([^/\s]+) does not have access point}} {
+    if {[regexp $pattern $message -> inst_name pin_name]} {
+      return [list $inst_name $pin_name]
+    }
+  }
+  if {![string match *DRT-1231* $message] || ![info exists ::env(RUN_LOG_NAME_STEM)]} {
+    return {}
+  }
+  set log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+  after 2000
+  if {![file readable $log]} {
+    return {}
+  }
+  set stream [open $log]
+  set found {}
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {\[ERROR DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $line -> inst_name pin_name]} {
+      set found [list $inst_name $pin_name]
+    }
+  }
+  close $stream
+  return $found
+}
 set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt -verbose 1 -drc_report_iter_step 5]
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 set violations 0
 set retries 0
+set retried {}
 while {[llength $touched] > 0 && [catch {detailed_route {*}$route_args} message]} {
-  if {![regexp {No access point for (\S+)/([^/\s]+) } $message -> inst_name pin_name] || [incr retries] > 5} {
+  set pin [unreachable_pin $message]
+  if {$pin eq "" || $pin in $retried || [incr retries] > 5} {
     error $message
   }
-  set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+  lappend retried $pin
+  lassign $pin inst_name pin_name
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "eco: the router names $inst_name, which is not in the design"
+  }
+  set net [[$inst findITerm $pin_name] getNet]
   puts "eco: $inst_name/$pin_name has no access point, rerouting [$net getName]"
+  puts $report [format "round %d unreachable_pin %s/%s" $round $inst_name $pin_name]
+  flush $report
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+  }
+  if {[lsearch -exact $touched [$net getName]] < 0} {
+    lappend touched [$net getName]
   }
 }
 set output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt

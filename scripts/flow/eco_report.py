@@ -20,6 +20,7 @@ FORMS = [
     re.compile(r"^round (\d+) routing_violations (\d+)$"),
     re.compile(r"^round (\d+) nets_rerouted_all (\d+)$"),
     re.compile(r"^round (\d+) unhold_removed (\d+) unhold_moved (\d+)$"),
+    re.compile(r"^round (\d+) unreachable_pin \S+$"),
     re.compile(r"^unhold_(removed|kept) \S+ setup_ps -?\d+\.\d hold_ps -?\d+\.\d( fast_delay_ps -?\d+\.\d)?$"),
     re.compile(r"^unhold_moved \S+ from \S+ setup_ps -?\d+\.\d hold_ps -?\d+\.\d fast_delay_ps -?\d+\.\d$"),
 ]
