@@ -230,6 +230,28 @@ count (buffers and ties included) and the placed instance count (taps and repair
      - not run
      - not routed (machine shut down in the first pass)
      - 312.4 x 156.3
+   * - r18
+     - ``98fd35a``
+     - global routing; stopped as its detailed routing began (r19 took its placement)
+     - 123,414
+     - 58.1% of the core after the tree
+     - +0.1 after the tree, -177.9 at global routing (after its repair)
+     - -5.42 at global routing
+     - +6.0 after the tree, -26.7 at global routing
+     - 0 at global routing
+     - not routed
+     - 312.4 x 156.3
+   * - r19
+     - ``98fd35a``
+     - r18's placement; tree with scan branches, port balancing and local gates; final and GDS without the ECO round (its round on the touched nets stopped)
+     - 123,414
+     - 57.6% of the core after the tree
+     - -28.4 after the tree, -52.2 at global routing (after its repair), -32.8 extracted
+     - -0.09 after the tree, -0.44 at global routing, -0.22 extracted
+     - +1.2 after the tree, -6.1 at global routing, -14.3 extracted (signoff, FF)
+     - 0 at global routing
+     - 0 after 8 router passes (1 h 6 min, 14 threads); signoff's routing and DRC pass
+     - 312.4 x 156.3
 
 Hold figures before the tree are those of the SRAM inputs, which the clock tree stage repairs. Runs r01 and r02 were made with the flow
 scripts of commit ``da30cc8`` in their working state of the time; r03 with that commit's scripts.

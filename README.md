@@ -10,28 +10,30 @@ bank and the estimate buffers.
 
 ![Routed layout](runs/layout_routed.png)
 
-Routed layout of run r17 after its ECO round (r17e; `make routed-picture`, from its GDS): M2 blue, M3 green, M4 orange,
+Routed layout of run r19 without its ECO round (`make routed-picture`, from its GDS): M2 blue, M3 green, M4 orange,
 M5 magenta, M6 teal and M7 red, drawn in that order, with the SRAM outlines in black along the south edge and the
 two estimate buffers stacked at the east end. M6 carries most horizontal wiring over the macros and over the lanes
 in the north half.
 
-The design is **not signed off**. Its latest full pass is run r17 (RTL of `98fd35a`, flow of `4a0f69e`;
-runs/r17_estimate_output_balance_routing.rst): rebuilt from synthesis with the estimate output's port registers off
-their clock gate, gate balancing that settles, the stacked estimate buffers 1.08 um apart and more of M2 to M4 kept
-back at global routing. Detailed routing ended with **no violation** after seven passes in 1 h 32 min on 14
-threads (r15: one left after 64 passes, 3 h 41 min on 10), peaking at 46.6 GB. Extracted, without the ECO round,
-setup was -136.1 ps (lane stage 6) and hold -42.9 ps. The ECO round (r17e), which repairs on the extracted
-parasitics and then routes every net again from its guides (routing the touched nets alone filled the machine's
-memory), ended with no routing violation and brings the extracted slack to **setup -37.2 ps and hold -9.9 ps**
-(one endpoint), so slack is still the main miss. A `signoff run` subset on r17e agrees: setup -37.2 ps (26
-endpoints), hold -12.3 ps at FF (one endpoint), shift-mode setup met, and 67 pins over the slew limit, the worst
-at the ECO stage's own scan_out port buffers. Its routing check fails on r17e (31,992 M2 minimum-area and about
-14,700 corner-spacing markers): the ECO stage wrote its database after an extraction that drops the router's patch
-wires, which `flow/eco.tcl` now avoids (not yet run). No whole `signoff run` has been made on r17: the figures below that name signoff are r15's subset (DRC, LVS, IR drop,
-placement, grid, macros, power, corners and parasitics passed there; runs/r15_outline_grid_gate_copies.rst), and
-the last whole `signoff run`, recorded in `runs/signoff.csv`, is still r10's. Every figure below names the run or
-check that produced it. The figures of this README come from commit `4a0f69e` and its runs; bench, coverage and
-mutant figures from CI on that commit unless a row names the RTL of `eafd60a`.
+The design is **not signed off**. Its latest run is r19 (RTL of `98fd35a`; placement from the flow of `88dd682`,
+unchanged since; tree, routing and final stage from the flow of `26ef91b`; runs/r19_scan_branches_local_gates.rst).
+Its tree gives every scan input that needs hold repair a buffer of its own, so that hold buffers no longer sit on
+the net that a flip-flop's next stage shares, balances the leaf buffers of the port registers, and hangs clock
+gates only on tree nets within 40 um (runs/r18_tree_at_global_routing.rst judged each change on global routes).
+Global routing's repair ended at setup -52.2 ps and hold -6.1 ps (r18, the same placement with the old tree:
+-177.9 ps and -26.7 ps) in 22 minutes instead of 73, and detailed routing ended with **no violation** after eight
+passes in 1 h 6 min on 14 threads, at 47.9 GB.
+
+The whole `signoff run` on r19's final database, without an ECO round, recorded in `runs/signoff.csv`: **24 checks
+pass**, among them DRC, LVS, IR drop (VDD 1.30%, VSS 0.98%), routing (its only failure was the stale pending row,
+now removed), gatesim, equiv, mutants and power (104.6 mW). Open: **slack** (setup -32.8 ps at SS, 17 endpoints in
+lane 0's stage 5 to 6; hold -14.3 ps at FF, 17 pass-through inputs), **clocks** (3 of 1,252 port registers
+outside the window, r17e: 93; clock slew 119.0 ps at TT on 35 pins against 60) and **electrical** (32 pins over
+the slew limit at SS, and 20 scan ports without a buffer, which only the ECO stage adds). The ECO round on the
+touched nets stopped in its detailed routing with DRT-1231, which the stage now handles (not yet run); a round that
+routes every net again was started on r19 after this record. Every figure below names the run or check that
+produced it. The figures of this README come from commit `26ef91b` and its runs; bench, coverage and mutant figures
+from CI on `839d0fd` and from r19's whole sign-off run unless a row names the RTL of `eafd60a`.
 
 **RTL freeze: commit `eafd60a`, with one change since.** Runs r07 to r16 are built from `eafd60a`. Run r15's clock
 report put 66 of the 1,250 port registers outside the 40.7 ps window, all of them the estimate output's `est_data` and
@@ -46,28 +48,28 @@ a report, a review row or a failing test, named in its commit.
 |---|---|---|---|
 | Clock `clk_core` | 1228.8 MHz (813.8 ps) at SS, 0.63 V, 100 C | placed WNS -23.3 ps, TNS -0.36 ns, ideal clocks | r07 |
 | Placed slack within 5% of the period | WNS no worse than -41 ps after placement | met: -23.3 ps (-21.3 ps at global placement) | r07 |
-| Slack after the clock tree | no negative slack at sign-off | setup +0.1 ps, hold +6.0 ps (placement parasitics); at global routing after its repair -168.6 ps and -61.9 ps (hold buffers of the scan paths on shared nets, see Open) | r17 |
-| SRAM clocks | set early at SS, SRAM input hold checked at FF | after the tree 315 to 378 ps at SS, every SRAM input meets hold at FF (worst +9.2 ps); after routing and the ECO round, extracted: 282 to 357 ps, every SRAM input meets hold at FF (worst +9.3 ps, window 3; r15: -15.5 ps at window 2) | r17e (`clock_report.tcl`) |
-| Port registers near the clock mean | within 5% of the period (40.7 ps) of the mean register arrival | signoff: 66 of 1,250 port registers outside at SS, worst +60.9 ps (estimate output; r10: 136, +111.6 ps); clock slew 107.5 ps at TT on 27 pins against 60 ps (r10: 161.6 ps on 47). r17e signoff subset: 93 of 1,252 port registers outside at SS, worst +91.3 ps (a lane register on a gate copy); clock slew 76.9 ps at TT on 21 pins; own clock report: 157 outside (116 estimate output, 36 pilot intake) | r15 (signoff), r17e |
-| Global routing | no overflow | 0 overflow, 1.253 m of wire (M2 53%, M6 38% of their resources, with 0.6 of M2 kept back) | r17 |
-| Detailed routing | no violation | met by the router: 0 after 7 passes (32,892, 4,159, 2,585, 71, 7, 7, 0), 1 h 32 min and 46.6 GB on 14 threads (r15: 1 after 64 passes, 3 h 41 min, 43.3 GB on 10); signoff's routing check fails on r17e, whose ECO stage dropped the patch wires (31,992 M2 minimum-area markers) | r17, r17e (signoff subset) |
+| Slack after the clock tree | no negative slack at sign-off | setup -28.4 ps (estimate output, TNS -0.09 ns), hold +1.2 ps (placement parasitics); at global routing after its repair -52.2 ps and -6.1 ps (r18 with the old tree: -177.9 ps and -26.7 ps) | r19 |
+| SRAM clocks | set early at SS, SRAM input hold checked at FF | extracted: 296.5 to 324.2 ps at SS against a register mean of 353.7 ps, every SRAM input meets hold at FF (worst +1.8 ps, estimate buffer 1) | r19 (`clock_report.tcl`) |
+| Port registers near the clock mean | within 5% of the period (40.7 ps) of the mean register arrival | signoff: 3 of 1,252 port registers outside at SS, worst +85.6 ps (coefficient path `staging1[1]`), 2 at TT and FF (r17e: 93, r15: 66); clock slew 119.0 ps at TT on 35 pins against 60 ps (r17e: 76.9 ps on 21); own clock report, extracted: 13 outside | r19 (signoff) |
+| Global routing | no overflow | 0 overflow, 1.244 m of wire after the stage's repair | r19 |
+| Detailed routing | no violation | met: 0 after 8 passes (31,068, 3,118, 1,870, 32, 6, 3, 3, 0), 1 h 6 min and 47.9 GB on 14 threads (r17: 7 passes, 1 h 32 min, 46.6 GB); signoff's routing check passes (0 opens, 0 shorts, 0 rule violations) | r19 |
 | Lane latency | at most 13 cycles, equal for every lane | 12 cycles, asserted in the RTL; CI runs the assertions at 2, 4 and 6 lanes | bench, CI |
 | Pass-through latency | exactly 2 cycles | 2 cycles on every cycle of the pass_through run, and on the routed netlist, cycle-exact against the RTL | bench, `make netlist-latency` on r15 |
 | Throughput, 273-PRB slot | at most 110,000 cycles at four lanes | 105,238 cycles (bench_slot_cycles) | bench |
 | Throughput at 2 and 6 lanes | scales inversely | 210,069 and 79,030 cycles; all nine runs pass at 2, 4 and 6 lanes with the RTL assertions on | `make bench-lanes` |
 | Intake rate, lanes idle | one pilot a cycle | 1000 per mille | bench |
-| Cells | about 50,000 placed; sign-off allows 1.5 times the limit file's 100,000 synthesized | 123,414 synthesized (r07: 123,018), 144,496 cells after routing with the tree, repair and hold buffers | r17 |
-| SLVT share | at most 32% of cells | 10.7% of 145,195 cells after the ECO round (vt_share) | r17e |
-| Broadcast and stall fanout | at most 32 loads a register after placement | passed (chain_fanout), and again on the routed database | r07, r15, r17 |
+| Cells | about 50,000 placed; sign-off allows 1.5 times the limit file's 100,000 synthesized | 123,407 synthesized, 137,321 placed after routing (signoff), with 3,760 scan branch buffers and 4,429 hold buffers at the tree and 1,046 at global routing (r17: 144,496 with 11,504 hold buffers after the tree) | r19 |
+| SLVT share | at most 32% of cells | 11.6% of 137,321 cells (vt_share) | r19 |
+| Broadcast and stall fanout | at most 32 loads a register after placement | passed (chain_fanout), and again on the routed database | r07, r15, r17, r19 |
 | Scan chains | 17, chain 16 on `clk_ring`, lengths within 10% | 17 chains: 1,009 or 1,010 flip-flops on `clk_core`, 1,021 on `clk_ring`, 1.2% apart; each traced from `scan_in` to its gated `scan_out` | r07 |
 | Coverage | 90% of lines and branches | 99.5% of lines, 99.3% of branches (RTL of `eafd60a`); CI passes coverage on `98fd35a` | CI |
 | Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20, 3 survivors (below; the same three in CI on `98fd35a`) | CI |
 | Bench on RTL | every run bit-exact against the model | 10 of 10 runs pass | CI |
-| Setup and hold at SS and FF, both modes | no negative slack | signoff, extracted, no ECO round: setup -115.8 ps (func, SS, 203 endpoints), -3.1 ps (shift, SS, from rst_ring_n; r10 -322.2 ps), hold -40.4 ps (FF, 634 endpoints). r17 extracted, own report: -136.1 ps and -42.9 ps before the ECO round, -37.2 ps (TNS -0.38 ns, lane stage 5) and -9.9 ps (one scan input of window 2) after it | r15 (signoff), r17e |
-| Static IR drop | 3% per rail; the block's own budget 1.5% | signoff: VSS 1.29%, VDD 1.54% (r10: 3.05%, 1.81%); VDD is 0.04 points over the block's own budget | r15 |
-| DRC, LVS, antennas | clean | signoff: DRC passes (no class beyond a stock block's; r10 had 178 M8.S.1 and 90 V8.S.1-2), LVS passes; antennas: the kit has no antenna rules | r15 |
-| Electrical | Liberty's slew and capacitance limits, a buffer at every port | signoff: 67 pins over the slew limit at SS, 66 at TT, 67 at FF (r15: 231, r10: 3,596), worst 0.80 ns at the inputs of the ECO stage's scan_out port buffers; every port buffered by the ECO stage | r17e (signoff subset) |
-| Power | reported | 103.0 mW on signoff's workload at TT (60.5 internal, 23.3 switching, 16.6 of it in the clock network, 1.2 leakage; r10: 102.3 mW) | r15 |
+| Setup and hold at SS and FF, both modes | no negative slack | signoff, extracted, no ECO round: setup -32.8 ps (func, SS, 17 endpoints, lane 0 stage 5 to 6), shift setup met; hold -14.3 ps at FF, -8.5 ps at TT, -0.4 ps at SS (17, 5 and 1 pass-through inputs, both modes). r17e after its ECO round: -37.2 ps and -12.3 ps | r19 (signoff) |
+| Static IR drop | 3% per rail; the block's own budget 1.5% | signoff: VDD 1.30%, VSS 0.98%, both within the block's own budget (r15: 1.54% and 1.29%) | r19 |
+| DRC, LVS, antennas | clean | signoff: DRC passes (0 violations; 58,461 markers in 18 rules that stock blocks break too), LVS passes; antennas: the kit has no antenna rules | r19 |
+| Electrical | Liberty's slew and capacitance limits, a buffer at every port | signoff: 32 pins over the slew limit at SS, 10 at TT, 12 at FF (worst 0.347 ns at a scan enable leaf buffer and clock gate SE pins; r17e: 67); capacitance met; 20 scan ports without a buffer, which only the ECO stage adds | r19 (signoff) |
+| Power | reported | 104.6 mW on signoff's workload at TT (61.6 internal, 23.8 switching, 17.5 of it in the clock network, 1.2 leakage; r15: 103.0 mW) | r19 |
 
 ## Status
 
@@ -94,65 +96,56 @@ Closed, with the run that shows it:
   r08), with the SRAM clocks on buffers of their own and a clock report of each clock's insertion delay and skew,
   the port-path registers against the mean, each SRAM's arrival with its inputs' worst hold at FF, and utilization
   (`scripts/flow/clock_report.tcl`, written after the tree by `make cts`).
-- The whole `signoff run` of both modes on run r10's routed database, GDS and netlists, recorded in
-  `runs/signoff.csv` (verdict below). Passing there: lock, design, bench, coverage, mutants, size, gatesim (the
-  synthesized and the final netlist), equiv, structure, crossings, placement, macros, grid, antenna, power,
-  corners, parasitics, sdc, constrained, exceptions and goals; `--only rtl` passes as well with the 14 RTL
-  registers that synthesis left out listed under `[[retimed]]` in `signoff/hanoi_chest.toml`. Excerpts in
-  runs/r10_first_full_pass.rst.
-- Own scripts on the routed database of run r10 (`make signoff` runs them after the sign-off command): scan shift
+- The whole `signoff run` of both modes on run r19's final database without an ECO round (36 minutes at 10
+  jobs), recorded in `runs/signoff.csv`: 24 checks pass, among them lock, design, bench, coverage, mutants, size,
+  gatesim, equiv, rtl, structure, crossings, placement, macros, grid, routing, DRC, LVS, IR, power, corners,
+  parasitics, sdc, constrained, exceptions and goals; slack, clocks and electrical stay open (Open, below).
+  Excerpts in runs/r19_scan_branches_local_gates.rst; r10's earlier whole run in runs/r10_first_full_pass.rst.
+- Own scripts on the final database of run r19 (`make signoff` runs them after the sign-off command): scan shift
   through all 17 chains, the four-state reset simulation, the netlist latency simulation (lane latency and the
   pass-through's two cycles, cycle-exact against the RTL), chain fanout, SLVT share, stage slack on extracted
   parasitics, the floorplan and scan targets, and the clock report (insertion delay, skew, port registers, SRAM
   hold at FF, utilization).
 - Hand-off views (`make views`, one OpenROAD session a corner, without input drivers) and their read-back
-  (`make views-check`): on run r10 the abstract's size, all 1,316 RTL port bits on the abstract and both timing
-  models, and the models' setup and hold at the port registers (within 0.01 ps of the block's own timing) pass;
-  see Open for clock-to-output. The integration notes (`doc/integration.rst`) carry r10's figures.
+  (`make views-check`): on run r19 the abstract's size, all 1,316 RTL port bits on the abstract and both timing
+  models, and the models' setup and hold at the port registers (equal to the block's own timing) pass; see Open
+  for clock-to-output. The integration notes (`doc/integration.rst`) still carry r10's figures.
 - Timing repair stages: repair on global-route parasitics (`flow/global_route.tcl`) and a scripted ECO stage on the
   routed database with extracted parasitics read per corner (`make eco`, `flow/eco.tcl`), which `make final` reads.
 - RTL freeze at `eafd60a`, with the one change above.
 
 Open (every sign-off miss stands in `signoff/pending` with its figure):
 
-- Sign-off: the last whole run (r10) failed; r15's subset left slack, clocks, electrical and routing open, and no
-  `signoff run` has been made on r17 yet. Every miss stands in `signoff/pending` with r15's figure, and r17's
-  own figures beside it where r17 measured them.
-- Timing: r17e, extracted after the ECO round: setup -37.2 ps (TNS -0.38 ns; lane stages 5, 6 and 8 at -37.2,
-  -24.4 and -0.5 ps, the estimate output -18.5 ps, the offset unit -17.4 ps) and hold -9.9 ps at one scan input of
-  window 2. Before the round (r17): -136.1 ps and -42.9 ps. Global routing's repair had reached -0.05 ps of setup,
-  but its hold repair (63 minutes) and the tree's 11,504 hold buffers sit on nets that a flip-flop's QN shares
-  between the next stage's logic and the next scan input: on the worst path a BUFx2 hold buffer cost 195 ps, and
-  the stage ended at -168.6 ps. The scan inputs' hold fixes need a branch of their own.
-- ECO stage: its repair estimate (+0.6 ps) was 38 ps optimistic against the extraction after its routing. Routing
-  only the touched nets found no violation in the first fifth of the router's first pass but took the machine's
-  47 GB by then, and was stopped (r16's attempt on r15 had also filled the memory, with 2.4 million violations), so
-  the stage routes every net again from its guides: 1 h 42 min on r17 at 46.6 GB, no violation. A flavour-only ECO
-  was tried and dropped in r15: after `replace_cell` on the SPEF-annotated block the session's slack could not be
-  trusted (runs/r15_outline_grid_gate_copies.rst).
-- Clock tree: the gate balancing now settles (r17: 192, 75, 31, 27 and 18 gates moved), but 157 port registers lie
-  outside the 40.7 ps window after routing and the ECO round (r17e; r15: 73). The estimate output's registers, now on the free clock, hang
-  on leaf buffers whose driver stands 50 to 90 um away (about 90 ps for that level); the pilot intake's hang on
-  gate copies left early. Cutting gate groups by span alone (184 copies) gives each lane 13 to 30 gate copies,
-  whose spread makes hold misses on functional paths too.
-- Scan ports: the chains are stitched after the port buffers are placed, so 20 or 21 scan ports meet logic without
-  a buffer until the ECO stage buffers them (r17: 20, among them `scan_en`).
-- Detailed routing: met in r17 by the router (no violation after seven passes, 1 h 32 min on 14 threads), but at
-  46.6 GB, over the 40 GB aim, with the machine's swap in use. M2 holds 56% of the first pass's violations although
-  global routing left it 18% less wire, so they lie where cell pins meet the M2 rails, not in the through traffic.
-- Power grid: closed for sign-off in r15 (DRC and IR pass); VDD's 1.54% is 0.04 points over the block's own budget.
-- Electrical: 67 pins over the slew limit at SS in r17e's signoff subset (r15: 231, r10: 3,596), the worst at the
-  ECO stage's scan_out port buffers (0.80 ns at their inputs), which it inserted after its slew repair; the stage
-  now repairs after inserting them, not yet run. The scan enable tree is repaired since the
-  flow reads the test controls free.
+- Sign-off: r19's whole run (no ECO round) leaves slack, clocks and electrical open; each miss stands in
+  `signoff/pending` with its figure.
+- Timing: setup -32.8 ps at SS (17 endpoints, lane 0's stage 5 to stage 6) and hold -14.3 ps at FF (17
+  pass-through inputs, whose registers the routed tree clocks later than the global routes did). Global routing's
+  repair had reached -51.7 ps of setup: the worst path runs between two copies of the estimate output's rotation
+  gate, 170 ps apart, since with the 40 um reach one copy found no nearer tree net. Copies of one gate feed each
+  other's registers, so the balancing should hold them together as well as near the mean.
+- ECO stage: on r19 it read -32.8 ps and -14.1 ps before repair and +10.0 ps of hold after it (estimate; setup
+  -40.6 ps, since the changed nets are timed on global-route estimates). Routing the touched nets alone kept every
+  other net's wires (input extracted in a session of its own, so that no patch wire was lost) but took 47.8 GB
+  like a full routing, and stopped 36 minutes in with DRT-1231 at a scan input, which the stage's retry did not
+  recognise; the retry now reads the pin from the router's log (not yet run). A round that routes every net again
+  (r17e: 1 h 42 min, 46.6 GB, no violation) was started on r19 after this record.
+- Clock tree: port registers outside the window fell to 3 in signoff (r17e: 93), but clock slew at TT rose to
+  119.0 ps on 35 pins (r17e: 76.9 ps on 21), worst at the coefficient path's staging registers, and the register
+  arrivals spread 250.7 to 465.4 ps at SS (r17e: 308.0 to 510.2).
+- Scan ports: the chains are stitched after the port buffers are placed, so 20 scan ports meet logic without a
+  buffer until the ECO stage buffers them.
+- Detailed routing: met (no violation after eight passes, 1 h 6 min on 14 threads), but at 47.9 GB, over the 40 GB
+  aim, with the machine's swap in use. M2 holds 58% of the first pass's violations.
+- Electrical: 32 pins over the slew limit at SS (a scan enable leaf buffer and clock gate SE pins, worst 0.347 ns
+  against 0.32), which the ECO stage's slew repair has not yet been seen to clear.
 - Views read-back: the timing models' clock-to-output at the port registers reads up to 11.7 ps (SS) and 5.3 ps
-  (FF) later than the block's own timing, so `make views-check` fails on r10; the cause is not found.
+  (FF) later than the block's own timing, so `make views-check` fails on r19 as on r10; the cause is not found.
 - The design has about 123,000 cells against the plan's 50,000. Each filter lane alone is about 13,500 cells. Two
   lanes would come nearest 50,000 cells but miss the throughput goal, so the lane count stays at four.
-- `make signoff` has not been run as one command from a clean checkout. r17's stages took 3 h 38 min on this
-  machine (synthesis to the tree 33 minutes, global routing and its repair 85, detailed routing 92, final 7), and
-  its ECO round 1 h 53 min, so the flow alone takes the 5 h 30 min aim before the sign-off run (81 minutes on r10's
-  database).
+- `make signoff` has not been run as one command from a clean checkout. r18 and r19 on this machine took about
+  30 minutes from synthesis to the tree, 22 for global routing with r19's tree, 66 for detailed routing, 6 for
+  the final stage and 36 for the whole sign-off run, about 2 h 40 min without the ECO round; the ECO round that
+  routes every net again took 1 h 53 min on r17.
 
 Mutant survivors (signoff `mutants` on the RTL of `eafd60a`, and the same three in CI on `98fd35a`):
 
