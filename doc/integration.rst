@@ -6,11 +6,13 @@ modem top level, one per component carrier, on one configuration ring. Each sits
 edge and the equalizer on its east edge, and the demapper-to-equalizer bus crosses it in the north band. The ports and
 registers are specified in the interface description, and the function in the specification.
 
-Every figure below comes from run r10, the first full pass, read from its routed database
-``build/flow/results/asap7/hanoi_chest/base/6_final.odb`` with the SPEF and GDS beside it, or from the sign-off run of
-r10 where the text says so. Run r10 is not signed off. Its own timing misses by 220.8 ps of setup at SS and 129.4 ps of
-hold at FF, and its VSS drop is 3.05%, so the views describe a block that does not meet its budgets yet. The targets
-that regenerate every figure are listed under Hand-off views, so that a later run replaces r10's figures.
+Every figure below comes from run r19, read from its final database without an ECO round
+(``results/asap7/hanoi_chest/base/6_final.odb`` of its flow folder) with the SPEF and GDS beside it, or from the
+whole sign-off run of r19 on the same database where the text says so. Run r19 is not signed off. Its sign-off run
+reads setup -32.8 ps at SS and hold -14.3 ps at FF (pass-through inputs), 3 port registers outside the clock window,
+clock slew over its limit on 35 pins and 20 scan ports without a buffer, so the views describe a block that does not
+meet all its budgets yet. The targets that regenerate every figure are listed under Hand-off views, so that a later
+run replaces r19's figures.
 
 Neighbours
 ----------
@@ -73,19 +75,19 @@ its edge, measured from the lower left corner (y on the west and east edges, x o
    * - West
      - ``pilot_valid``, ``pilot_ready``, ``pilot_last``, ``pilot_data[31:0]``
      - M4, M6
-     - 4.3 to 84.0
+     - 4.3 to 85.1
    * - West
      - ``pass_in_valid``, ``pass_in_data[511:0]``
      - M4, M6
-     - 89.4 to 157.4
+     - 90.4 to 157.4
    * - East
      - ``est_valid``, ``est_ready``, ``est_last``, ``est_data[127:0]``
      - M4, M6
-     - 3.5 to 84.8
+     - 3.5 to 85.9
    * - East
      - ``pass_out_valid``, ``pass_out_data[511:0]``, bit ``i`` at the height of ``pass_in_data[i]``
      - M4, M6
-     - 89.4 to 157.4
+     - 90.4 to 157.4
    * - North
      - ``slot_valid``, ``slot_ready``, ``slot_data[63:0]``
      - M5, M7
@@ -126,37 +128,37 @@ below with the block's 5% derate.
      - Registers
    * - ``clk_core``
      - SS
-     - 262.2
-     - 341.7
-     - 510.5
+     - 214.2
+     - 317.3
+     - 428.9
      - 16,158
    * - ``clk_core``
      - FF
-     - 161.0
-     - 212.9
-     - 367.8
+     - 128.5
+     - 198.3
+     - 298.8
      - 16,158
    * - ``clk_ring``
      - SS
-     - 150.9
-     - 159.4
-     - 167.2
+     - 112.9
+     - 165.5
+     - 177.9
      - 1,021
    * - ``clk_ring``
      - FF
-     - 95.9
-     - 100.8
-     - 106.0
+     - 74.9
+     - 106.1
+     - 116.0
      - 1,021
 
 The port budgets count from the block's mean register arrival. Clock the registers of the RE buffer, the descriptor
-source and the equalizer that face the block about one mean insertion later than the block's ``clk_core`` pin, 341.7
-ps at SS and 212.9 ps at FF. Check hold at FF, because your tree need not scale between the corners as the block's
+source and the equalizer that face the block about one mean insertion later than the block's ``clk_core`` pin, 317.3
+ps at SS and 198.3 ps at FF. Check hold at FF, because your tree need not scale between the corners as the block's
 does. Both estimators must get the same ``clk_ring``, because bytes pass from node to node on it. On the link from the
-first estimator's ``ring_out_*`` to the second's ``ring_in_*``, the earliest clock-to-output at FF is 142.0 ps and the
-largest hold figure 71.0 ps, both with the block's derates, so the second estimator's ``clk_ring`` pin may see its edge
-at most 71 ps after the first's, plus the link's own wire delay. At SS the latest clock-to-output (368.7 ps) and the
-largest setup figure (562.7 ps) leave about 4 ns of the period for the wire and the skew.
+first estimator's ``ring_out_*`` to the second's ``ring_in_*``, the earliest clock-to-output at FF is 156.2 ps and the
+largest hold figure 80.8 ps, both with the block's derates, so the second estimator's ``clk_ring`` pin may see its edge
+at most 75 ps after the first's, plus the link's own wire delay. At SS the latest clock-to-output (349.5 ps) and the
+largest setup figure (409.9 ps) leave about 4.2 ns of the period for the wire and the skew.
 
 Port timing
 -----------
@@ -270,7 +272,7 @@ Test
 ----
 
 Scan has 17 chains from ``scan_in[i]`` to ``scan_out[i]``, 0 to 15 on ``clk_core`` and chain 16 on ``clk_ring``. In
-run r10 chains 0 and 8 hold 1,009 flip-flops, chains 1 to 7 and 9 to 15 hold 1,010 and chain 16 holds 1,021. A scan
+run r19 chains 0 and 8 hold 1,009 flip-flops, chains 1 to 7 and 9 to 15 hold 1,010 and chain 16 holds 1,021. A scan
 flip-flop has only a QN output, so the chains invert. The hand-off file of the chains gives each flip-flop's position
 and inversion. ``scan_en`` selects shift and drives the clock gates' test enable, and it gates ``scan_out``, which
 stays low while ``scan_en`` is low. ``test_mode`` bypasses both reset synchronizers, so that the reset pins act
@@ -293,8 +295,14 @@ The supply pins are the straps of the block's M8 and M9 mesh, on the nets ``VDD`
    * - M9
      - vertical, y from 2.12 to 158.53 um
      - 1.6 um
-     - ``VSS`` at x = 4.06 + 10.8k um, ``VDD`` at x = 9.46 + 10.8k um
+     - centres: ``VSS`` at x = 4.86 + 10.8k um, ``VDD`` at x = 10.26 + 10.8k um
      - 29
+   * - M9
+     - vertical, as above, at the ends of the cell rows beside the SRAMs
+     - 0.6 um
+     - centres: ``VDD`` at x = 7.56, 45.36, 169.56, 239.76 and 282.96 um; ``VSS`` at x = 72.36, 120.96, 164.16,
+       196.56, 255.96 and 309.96 um
+     - 5 (``VDD``), 6 (``VSS``)
    * - M8
      - horizontal, over the core width, broken over the SRAM row
      - 0.08 um
@@ -308,38 +316,37 @@ straps.
 
 The specification allows 3% of static drop on each rail, and the drops of the levels add. The budget gives the block
 1.5% from its M9 straps to its cell rails and leaves 1.5% to the top level for its bumps, package and M9 feed. The
-sign-off run of r10 read the block's own drop with its M9 straps as ideal sources. The drops are estimates, because
+sign-off run of r19 read the block's own drop with its M9 straps as ideal sources. The drops are estimates, because
 they rest on the power below.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Block's drop, r10 (estimate)
+     - Block's drop, r19 (estimate)
      - Block's budget
      - Left to the top by the budget
-     - Left to the top by r10
+     - Left to the top by r19
    * - ``VDD``
-     - 1.81% (12.6 mV)
+     - 1.30% (9.1 mV)
      - 1.5%
      - 1.5%
-     - 1.19%
+     - 1.70%
    * - ``VSS``
-     - 3.05% (21.3 mV)
+     - 0.98% (6.9 mV)
      - 1.5%
      - 1.5%
-     - none
+     - 2.02%
 
-Run r10 misses the block's budget on both rails, and the specification's section Power grid redraws the grid for it.
-Plan the top's grid to the 1.5% budget. The sign-off run of r10 measured 102.3 mW per block on the bench's sustained
-workload at TT (an estimate, since 42.3 mW of it is the SRAMs' power from their typical-only view), of which 15.4 mW
-is the clock and 1.2 mW leakage. Two blocks take about 205 mW.
+Run r19 meets the block's budget on both rails. Plan the top's grid to the 1.5% budget. The sign-off run of r19
+measured 104.6 mW per block on the bench's sustained workload at TT (an estimate, since 42.3 mW of it is the SRAMs'
+power from their typical-only view), of which 17.5 mW is the clock and 1.2 mW leakage. Two blocks take about 209 mW.
 
 Flat timing
 -----------
 
 The timing models carry the block's nominal timing. ``write_timing_model`` sets the block's 5% derate aside, and the
-read-back shows their setup and hold figures equal to the block's own timing without derates to within 0.01 ps. With
+read-back shows their setup and hold figures equal to the block's own timing without derates (r19: 0.00 ps). With
 its derates the block needs up to the margin in parentheses in the read-back tables more, which a top level does not
 add, since it derates no timing check inside a model. When you time with the models, add that margin to their setup
 and hold figures, or time flat with the netlist and its SPEF.
@@ -348,8 +355,9 @@ A model holds only the latest clock-to-output of each output, and the top level 
 registers too. The earliest clock-to-output, with derates, lies up to the gap column of the last read-back table
 below the model's figure, so time hold on every path from the block flat, or against the earliest figures of that
 table. The model's clock-to-output at the block's own 4 fF load is also later than the block's own timing, by up to
-11.7 ps at SS and 5.3 ps at FF, and the read-back reports it as a failure. Read on run r10's views at ``est_data[115]``
-at SS (OpenSTA, the slow model in a top of its own; the block in an OpenROAD session with its SPEF, no derates):
+11.7 ps at SS and 5.3 ps at FF (r19, as on r10), and the read-back reports it as a failure. Read on run r10's views
+at ``est_data[115]`` at SS (OpenSTA, the slow model in a top of its own; the block in an OpenROAD session with its
+SPEF, no derates):
 
 .. list-table::
    :header-rows: 1
@@ -378,8 +386,8 @@ settled. Until it is, take the model's figure: it is the later one, and the safe
 
 When you time flat, keep at least 10 ps of hold slack on every path into and out of the block. That is the margin to
 which the block's flow repairs hold (``HOLD_SLACK_MARGIN``), and the block's internal hold can read a few picoseconds
-worse in the top's parasitics than alone. Run r10 does not have that margin yet (hold -129.4 ps at FF in its
-sign-off run).
+worse in the top's parasitics than alone. Run r19 does not have that margin yet (hold -14.3 ps at FF in its
+sign-off run, at the pass-through inputs).
 
 Hand-off views
 --------------
@@ -423,15 +431,15 @@ block does.
 ``make views-check-tests`` shows that the check fails on each bad input kept in ``tests/cases/flow``: a pin removed,
 a wrong size, a missing file, an unparsed line and a model with every setup figure 30 ps late.
 
-Read-back of run r10
+Read-back of run r19
 ~~~~~~~~~~~~~~~~~~~~
 
-The views were written by ``make views`` from run r10's ``6_final.odb``, ``6_final.gds`` and ``6_final.spef``, and read
-back by ``make views-check``. The outline matched the die (316.71 by 160.65 um), all 1,316 port bits of the RTL top
-were pins of the abstract and of both models with their directions, every pin lay on its edge and layer, and both
-supply nets had 29 straps on M9 and 23 on M8. No port figure passes through an SRAM, so none rests on the SRAMs'
-typical-only timing view. The check failed on run r10, on 1,307 of the 1,308 clock-to-output figures (654 outputs at
-two corners), as the first table shows.
+The views were written by ``make views`` from run r19's ``6_final.odb``, ``6_final.gds`` and ``6_final.spef`` (its
+final database without an ECO round), and read back by ``make views-check``. The outline matched the die (316.71 by
+160.65 um), all 1,316 port bits of the RTL top were pins of the abstract and of both models with their directions,
+every pin lay on its edge and layer, and the supply nets had 34 (``VDD``) and 35 (``VSS``) straps on M9 and 23 each
+on M8. No port figure passes through an SRAM, so none rests on the SRAMs' typical-only timing view. The check failed
+on run r19, on 1,307 of the 1,308 clock-to-output figures (654 outputs at two corners), as the first table shows.
 
 .. list-table::
    :header-rows: 1
@@ -451,11 +459,11 @@ two corners), as the first table shows.
    * - SS
      - Clock-to-output
      - 654
-     - 11.65
+     - 11.72
    * - FF
      - Setup
      - 612
-     - 0.01
+     - 0.00
    * - FF
      - Hold
      - 612
@@ -463,7 +471,7 @@ two corners), as the first table shows.
    * - FF
      - Clock-to-output
      - 654
-     - 5.32
+     - 5.29
 
 The next tables give the worst figure of each interface in the model, and in parentheses the margin that the block's
 derates add to it. A setup or hold figure counts from the edge at the block's clock pin, positive when the data must
@@ -478,33 +486,33 @@ test row are the ``scan_in`` pins in the ``func`` mode.
      - Hold (ps)
      - Clock-to-output (ps)
    * - Bus in
-     - 1.7 (+17.3)
-     - 276.5 (+18.1)
+     - -0.4 (+23.0)
+     - 261.6 (+23.6)
      -
    * - Descriptor
-     - -12.7 (+28.1)
-     - 232.6 (+21.7)
-     - 680.1 (+29.5)
+     - -33.7 (+23.3)
+     - 224.9 (+21.5)
+     - 552.6 (+23.1)
    * - Estimates
-     - 17.4 (+25.5)
-     - 135.8 (+29.0)
-     - 754.9 (+28.0)
+     - 45.8 (+26.0)
+     - 207.3 (+19.7)
+     - 708.3 (+24.0)
    * - Pilots
-     - -64.6 (+25.4)
-     - 192.7 (+25.1)
-     - 681.0 (+32.8)
+     - -41.7 (+21.8)
+     - 212.7 (+21.9)
+     - 557.8 (+26.7)
    * - Ring
-     - 523.4 (+39.4)
-     - 87.6 (+13.7)
-     - 362.7 (+7.1)
+     - 377.7 (+32.2)
+     - 100.3 (+13.7)
+     - 344.5 (+6.3)
    * - Test
-     - -41.5 (+25.5)
-     - 333.2 (+26.2)
+     - -49.6 (+31.1)
+     - 245.6 (+31.9)
      -
    * - Bus out
      -
      -
-     - 550.7 (+18.2)
+     - 508.6 (+17.0)
 
 .. list-table::
    :header-rows: 1
@@ -514,33 +522,33 @@ test row are the ``scan_in`` pins in the ``func`` mode.
      - Hold (ps)
      - Clock-to-output (ps)
    * - Bus in
-     - -16.2 (+11.0)
-     - 167.3 (+11.4)
+     - -18.7 (+13.5)
+     - 170.1 (+13.9)
      -
    * - Descriptor
-     - -31.9 (+16.2)
-     - 151.4 (+12.5)
-     - 407.1 (+18.2)
+     - -35.5 (+14.2)
+     - 149.4 (+12.6)
+     - 311.4 (+13.4)
    * - Estimates
-     - -18.3 (+14.6)
-     - 135.1 (+17.1)
-     - 449.5 (+17.1)
+     - -12.5 (+17.2)
+     - 138.7 (+11.9)
+     - 428.7 (+15.9)
    * - Pilots
-     - -67.2 (+14.3)
-     - 140.2 (+14.7)
-     - 416.2 (+20.1)
+     - -58.8 (+12.5)
+     - 150.6 (+12.9)
+     - 330.0 (+15.8)
    * - Ring
-     - 257.8 (+21.5)
-     - 64.3 (+8.5)
-     - 201.7 (+4.5)
+     - 199.7 (+18.7)
+     - 73.2 (+9.1)
+     - 192.9 (+4.2)
    * - Test
-     - 1.5 (+16.5)
-     - 243.2 (+16.9)
+     - -19.5 (+18.9)
+     - 156.2 (+19.4)
      -
    * - Bus out
      -
      -
-     - 322.0 (+11.3)
+     - 303.1 (+10.3)
 
 The last table gives each interface's earliest clock-to-output with derates and its smallest model figure, which is
 a latest one, and the largest gap between the two at any one output.
@@ -556,40 +564,40 @@ a latest one, and the largest gap between the two at any one output.
      - Model, FF (ps)
      - Gap, FF (ps)
    * - Bus out
-     - 408.4
-     - 467.3
-     - 73.6
-     - 242.5
-     - 271.1
-     - 32.8
+     - 373.1
+     - 432.4
+     - 71.2
+     - 218.9
+     - 245.2
+     - 30.2
    * - Descriptor
-     - 435.0
-     - 680.1
-     - 245.0
-     - 250.7
-     - 407.1
-     - 156.3
+     - 405.8
+     - 552.6
+     - 146.8
+     - 236.7
+     - 311.4
+     - 74.8
    * - Estimates
-     - 478.2
-     - 557.5
-     - 271.8
-     - 294.6
-     - 345.8
-     - 154.9
+     - 336.5
+     - 389.5
+     - 271.7
+     - 215.2
+     - 244.6
+     - 172.1
    * - Pilots
-     - 456.9
-     - 681.0
-     - 224.0
-     - 276.4
-     - 416.2
-     - 139.8
+     - 436.4
+     - 557.8
+     - 121.4
+     - 271.4
+     - 330.0
+     - 58.5
    * - Ring
-     - 241.3
-     - 278.9
-     - 48.1
-     - 142.0
-     - 161.2
-     - 25.3
+     - 272.1
+     - 309.4
+     - 50.7
+     - 156.2
+     - 175.6
+     - 25.2
 
 To see the check fail on each bad input kept in ``tests/cases/flow``, run after ``make views-check``::
 

@@ -236,3 +236,18 @@ own timing, against a tolerance of 1 ps. The cause is not found.
 A mistaken ``make views`` without ``-o`` found the tree stage's stamp changed (``26ef91b`` added the two new
 scripts to it after this tree was built) and removed ``4_cts.odb`` and its logs before it was stopped; the tree's
 reports above were written before that, and no later stage was touched.
+
+What follows
+------------
+
+- The worst setup path after routing (-32.8 ps, lane 0 stage 5 to 6) has a data path of 702 ps and a launch clock
+  117.5 ps later than its capture clock (432.3 against 314.8 ps at SS): the lane's gate copies still arrive apart
+  after routing. The copies of one gate feed each other's registers, so they need one local branch of their own,
+  matched among themselves, rather than each its nearest tree net; the estimate output's rotation gate copies
+  (170 ps apart on global routes) are the other case.
+- The ECO round's repair read its own changes 7.8 ps worse than its input; with the hold misses at the
+  pass-through inputs repaired (+10.0 ps estimated) and the scan ports buffered, it is the next step on r19.
+- Clock slew at TT (119.0 ps on 35 pins) sits at the coefficient path's staging registers: ``staging0[20]`` at
+  (167.9, 5.9) um hangs on a leaf buffer of its gate copy's own subtree at (191.5, 22.4) um, 40 um away with nine
+  loads (read from r19's ``6_final.odb``). The subtrees under the gate copies need their leaves beside their
+  registers.
