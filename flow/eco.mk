@@ -11,7 +11,9 @@ FLOW_ECO_UNHOLD ?= 1
 FLOW_ECO_UNHOLD_HOLD_MARGIN ?= 15
 FLOW_ECO_PORT_BUFFER ?= BUFx4_ASAP7_75t_R
 # Nets routed again after repair: all of them (from their global routes), or only those whose pins changed
-FLOW_ECO_REROUTE ?= touched
+# Routing the touched nets alone stopped on run r19 with DRT-1231 after 36 minutes at 47.8 GB, no less memory than
+# routing the block; its retry is mended but not yet run, so the stage routes every net again, as on r17e and r19.
+FLOW_ECO_REROUTE ?= all
 FLOW_ECO_REPORT := $(FLOW_CHECKS)/eco_timing.txt
 
 .PHONY: eco

@@ -251,3 +251,31 @@ What follows
   (167.9, 5.9) um hangs on a leaf buffer of its gate copy's own subtree at (191.5, 22.4) um, 40 um away with nine
   loads (read from r19's ``6_final.odb``). The subtrees under the gate copies need their leaves beside their
   registers.
+
+ECO round with every net routed again (r19e)
+--------------------------------------------
+
+After the whole sign-off run above, the ECO stage ran again on r19's routed database with ``FLOW_ECO_REROUTE =
+all`` (flow of ``af0df8f``), 14 threads:
+
+::
+
+    make eco FLOW_WORK=<r19's folder> FLOW_THREADS=14 FLOW_ECO_REROUTE=all -o <results>/5_route.odb
+
+Its repair was the same as the touched round's, to the cell (576 added, 139 changed). Every signal and clock wire
+(137,932 nets) was then removed and the block routed again from the global routes: no violation after eight passes
+(31,352, 3,240, 1,954, 51, 14, 13, 13, 0) in 69.5 minutes at 46.6 GB. ``checks/eco_timing.txt``, extracted
+again, the flow's constraints:
+
+::
+
+    round 1 routing_violations 0
+    round 1 step detailed_route        4170 s   46.6 GB
+    round 1 after slow setup_wns_ps -24.2 setup_tns_ps -68.5 hold_wns_ps 12.9 hold_tns_ps 0.0
+    round 1 after fast setup_wns_ps 185.5 setup_tns_ps 0.0 hold_wns_ps 0.7 hold_tns_ps 0.0
+    eco_report: PASS
+
+Setup went from -32.8 ps to -24.2 ps (total -220.7 to -68.5 ps) and hold at FF from -14.1 ps to +0.7 ps. The repair's
+estimate (-40.6 ps) was 16 ps pessimistic, against r17e's 38 ps optimism. The round took 1 h 20 min in all. The
+final stage (``make final gds -o`` on ``5_4_eco.odb``, after the database without the round had been moved aside)
+follows.
