@@ -279,3 +279,77 @@ Setup went from -32.8 ps to -24.2 ps (total -220.7 to -68.5 ps) and hold at FF f
 estimate (-40.6 ps) was 16 ps pessimistic, against r17e's 38 ps optimism. The round took 1 h 20 min in all. The
 final stage (``make final gds -o`` on ``5_4_eco.odb``, after the database without the round had been moved aside)
 follows.
+
+Final stage after the round (r19e)
+----------------------------------
+
+``checks/final_timing.txt`` (``func.sdc``, extracted, both corners loaded in one session):
+
+::
+
+    wns_ps -24.2
+    tns_ps -68.5
+    hold_wns_ps -11.4
+    hold_tns_ps -167.6
+
+    u_estimate_output -24.2, every other unit positive (the lanes +5.9)
+    hold: u_pass_through.stage1_data[511]/D -11.4 ps, then bits 485, 473, 463 (pass-through inputs)
+
+The own report's hold, with both corners in one session, reads the pass-through inputs 11 ps worse than the ECO
+stage's own extraction (+0.7 ps) and than the sign-off run below, which passes hold at every corner.
+
+Own checks on the round's ``6_final.odb``, all passing where they judge: stage slack positive in every lane stage
+(stage 5 +5.9 ps, stage 6 +13.0 ps) and the phase loop (+19.7 ps); SLVT 11.6% of 137,896 cells; chain fanout,
+floorplan and scan targets (utilization 57.9%); scan shift through all 17 chains; netlist latency; four-state reset.
+The clock report (extracted, SS): ``clk_core`` registers 250.0 to 466.9 ps (mean 353.5), SRAM clocks 296.1 to
+321.0 ps with every SRAM input meeting hold at FF (worst +7.0 ps, window 3), and 9 port registers outside the
+window (the coefficient path's one at +88.2 ps).
+
+The views and their read-back on this database give the same picture as before the round: outline, pins, supply
+straps and every setup and hold figure pass; clock-to-output fails, up to 11.69 ps at SS and 5.29 ps at FF.
+Its cause, read in the block's own session at SS (no derates, clock source latency 0) by setting one output's load
+in turn, is the block's timing, not the models:
+
+::
+
+    load (fF)              0      1.44   2.88   4      5.76   11.52  23.04
+    ring_out_data[3]       322.1  322.1  322.1  322.1  325.6  340.5  369.7
+    ring_out_frame         332.8  332.8  332.8  332.8  336.7  351.5  380.7
+    est_data[5]            403.1  403.1  403.1  403.1  403.3  418.1  447.5
+    pass_out_data[100]     458.1  458.1  458.1  458.1  458.1  458.1  458.1
+
+With the extracted parasitics on a port's net, the block's own timing does not move until the outside load passes
+some femtofarads (between 4 and 5.76 fF at the ring outputs and ``est_data[5]``, beyond 23 fF at
+``pass_out_data[100]``, whose buffer drives 27.7 fF), while the model's table grows from its first point
+(``ring_out_data[0]``: 301.5 ps at 1.44 fF, 313.3 ps at 5.76 fF, about 2.6 ps a femtofarad). At the constraints'
+4 fF the block's own timing therefore reads as if the outside load were absent, and the model, which counts it,
+reads about 10 ps later. How the timer combines the port's load with the extracted net is not settled; the model's
+figure is the one that grows with the load.
+
+Whole sign-off run after the round (r19e)
+-----------------------------------------
+
+``signoff run signoff/hanoi_chest.toml -D work=build/r19 -j 10 --record --out build/signoff/r19e`` on the round's
+final database, 35 minutes, figures recorded in ``runs/signoff.csv`` (they replace the run before the round):
+
+::
+
+    SIGNOFF OPEN hanoi_chest (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: frozen,
+    antenna, rebuilt, levels, faults, record
+
+    OPEN  slack        35 of 36 items passed
+            fail setup/func/SS: -0.024153 ns (at least 0), u_estimate_output.gen_stream[0].rotate1_partial[8]$_DFF_P_/QN
+                 to u_estimate_output.gen_stream[0].rotate2_real[14]$_DFF_P_/D; 5 of 35452 endpoints miss, by 0.06851 ns
+    OPEN  clocks       11 of 16 items passed
+            fail port_skew/func/SS/clk_core: 0.082256 ns (at most 0.04069), u_coef_path.staging1[1]$_DFF_P_/CLK at
+                 0.4111, mean 0.3289; 3 of 1252 port registers over (TT and FF: 2)
+            fail slew/func/TT: 120.22 ps (at most 60), u_coef_path.staging0[20]$_DFF_P_/CLK; 26 of 17179 pins over
+    OPEN  electrical   9 of 13 items passed
+            fail slew/func/SS: 25 pins over; worst u_offset_tracker.gen_point[1].frequency_value[31]$_DFF_P_/SE
+                 0.3271 ns (at most 0.32)
+            fail slew/func/FF: 5 pins over; worst _068525_/A 0.3208 ns (at most 0.32)
+
+Hold now passes at every corner in both modes (worst +1.0 ps; before the round -14.3 ps at FF), and every port has
+its buffer. Setup misses at five endpoints, all in the estimate output between copies of its rotation gate (the
+lanes are positive, +5.9 ps). The routing check passes with no pending row (0 opens, 0 shorts, 0 rule violations),
+and so do DRC, LVS, IR (VDD 1.28%, VSS 0.98%), power (104.8 mW at TT), gatesim, equiv, rtl, mutants and the rest.

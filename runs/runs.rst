@@ -252,6 +252,17 @@ count (buffers and ties included) and the placed instance count (taps and repair
      - 0 at global routing
      - 0 after 8 router passes (1 h 6 min, 14 threads); signoff's routing and DRC pass
      - 312.4 x 156.3
+   * - r19e
+     - ``98fd35a``
+     - ECO round on r19 (every net routed again), final and GDS
+     - 123,414
+     - 57.9% of the core after the round
+     - -24.2 extracted (signoff)
+     - -0.07 extracted
+     - +1.0 extracted (signoff, every corner)
+     - 0 at global routing
+     - 0 after 8 router passes (69.5 min, 14 threads); signoff's routing and DRC pass
+     - 312.4 x 156.3
 
 Hold figures before the tree are those of the SRAM inputs, which the clock tree stage repairs. Runs r01 and r02 were made with the flow
 scripts of commit ``da30cc8`` in their working state of the time; r03 with that commit's scripts.

@@ -10,7 +10,7 @@ bank and the estimate buffers.
 
 ![Routed layout](runs/layout_routed.png)
 
-Routed layout of run r19 without its ECO round (`make routed-picture`, from its GDS): M2 blue, M3 green, M4 orange,
+Routed layout of run r19e, r19 after its ECO round (`make routed-picture`, from its GDS): M2 blue, M3 green, M4 orange,
 M5 magenta, M6 teal and M7 red, drawn in that order, with the SRAM outlines in black along the south edge and the
 two estimate buffers stacked at the east end. M6 carries most horizontal wiring over the macros and over the lanes
 in the north half.
@@ -24,16 +24,17 @@ Global routing's repair ended at setup -52.2 ps and hold -6.1 ps (r18, the same 
 -177.9 ps and -26.7 ps) in 22 minutes instead of 73, and detailed routing ended with **no violation** after eight
 passes in 1 h 6 min on 14 threads, at 47.9 GB.
 
-The whole `signoff run` on r19's final database, without an ECO round, recorded in `runs/signoff.csv`: **24 checks
-pass**, among them DRC, LVS, IR drop (VDD 1.30%, VSS 0.98%), routing (its only failure was the stale pending row,
-now removed), gatesim, equiv, mutants and power (104.6 mW). Open: **slack** (setup -32.8 ps at SS, 17 endpoints in
-lane 0's stage 5 to 6; hold -14.3 ps at FF, 17 pass-through inputs), **clocks** (3 of 1,252 port registers
-outside the window, r17e: 93; clock slew 119.0 ps at TT on 35 pins against 60) and **electrical** (32 pins over
-the slew limit at SS, and 20 scan ports without a buffer, which only the ECO stage adds). The ECO round on the
-touched nets stopped in its detailed routing with DRT-1231, which the stage now handles (not yet run); a round that
-routes every net again was started on r19 after this record. Every figure below names the run or check that
-produced it. The figures of this README come from commit `26ef91b` and its runs; bench, coverage and mutant figures
-from CI on `839d0fd` and from r19's whole sign-off run unless a row names the RTL of `eafd60a`.
+The ECO round on r19 (r19e: repair on the extracted parasitics, then every net routed again, no violation after
+eight passes in 69.5 minutes) took setup from -32.8 ps to -24.2 ps and hold at FF from -14.1 ps to +0.7 ps. The
+whole `signoff run` on r19e's final database, recorded in `runs/signoff.csv`: **25 checks pass**, among them
+routing, DRC, LVS, IR drop (VDD 1.28%, VSS 0.98%), gatesim, equiv, mutants and power (104.8 mW), and hold passes
+at every corner. Open: **slack** (setup -24.2 ps at SS, 5 endpoints between two copies of the estimate output's
+rotation gate), **clocks** (3 of 1,252 port registers outside the window, r17e: 93; clock slew 120.2 ps at TT on 26
+pins against 60) and **electrical** (25 pins over the slew limit at SS, worst 0.327 ns against 0.32). The whole run
+before the round (r19) had passed 24 checks with hold -14.3 ps and 20 scan ports without a buffer. Every figure
+below names the run or check that produced it. The figures of this README come from commits `26ef91b` (tree,
+routing) and `af0df8f` (ECO round) and their runs; bench, coverage and mutant figures from CI on `839d0fd` and from
+r19e's whole sign-off run unless a row names the RTL of `eafd60a`.
 
 **RTL freeze: commit `eafd60a`, with one change since.** Runs r07 to r16 are built from `eafd60a`. Run r15's clock
 report put 66 of the 1,250 port registers outside the 40.7 ps window, all of them the estimate output's `est_data` and
@@ -49,8 +50,8 @@ a report, a review row or a failing test, named in its commit.
 | Clock `clk_core` | 1228.8 MHz (813.8 ps) at SS, 0.63 V, 100 C | placed WNS -23.3 ps, TNS -0.36 ns, ideal clocks | r07 |
 | Placed slack within 5% of the period | WNS no worse than -41 ps after placement | met: -23.3 ps (-21.3 ps at global placement) | r07 |
 | Slack after the clock tree | no negative slack at sign-off | setup -28.4 ps (estimate output, TNS -0.09 ns), hold +1.2 ps (placement parasitics); at global routing after its repair -52.2 ps and -6.1 ps (r18 with the old tree: -177.9 ps and -26.7 ps) | r19 |
-| SRAM clocks | set early at SS, SRAM input hold checked at FF | extracted: 296.5 to 324.2 ps at SS against a register mean of 353.7 ps, every SRAM input meets hold at FF (worst +1.8 ps, estimate buffer 1) | r19 (`clock_report.tcl`) |
-| Port registers near the clock mean | within 5% of the period (40.7 ps) of the mean register arrival | signoff: 3 of 1,252 port registers outside at SS, worst +85.6 ps (coefficient path `staging1[1]`), 2 at TT and FF (r17e: 93, r15: 66); clock slew 119.0 ps at TT on 35 pins against 60 ps (r17e: 76.9 ps on 21); own clock report, extracted: 13 outside | r19 (signoff) |
+| SRAM clocks | set early at SS, SRAM input hold checked at FF | extracted after the ECO round: 296.1 to 321.0 ps at SS against a register mean of 353.5 ps, every SRAM input meets hold at FF (worst +7.0 ps, window 3) | r19e (`clock_report.tcl`) |
+| Port registers near the clock mean | within 5% of the period (40.7 ps) of the mean register arrival | signoff: 3 of 1,252 port registers outside at SS, worst +82.3 ps (coefficient path `staging1[1]`), 2 at TT and FF (r17e: 93, r15: 66); clock slew 120.2 ps at TT on 26 pins against 60 ps (r17e: 76.9 ps on 21); own clock report, extracted: 9 outside | r19e (signoff) |
 | Global routing | no overflow | 0 overflow, 1.244 m of wire after the stage's repair | r19 |
 | Detailed routing | no violation | met: 0 after 8 passes (31,068, 3,118, 1,870, 32, 6, 3, 3, 0), 1 h 6 min and 47.9 GB on 14 threads (r17: 7 passes, 1 h 32 min, 46.6 GB); signoff's routing check passes (0 opens, 0 shorts, 0 rule violations) | r19 |
 | Lane latency | at most 13 cycles, equal for every lane | 12 cycles, asserted in the RTL; CI runs the assertions at 2, 4 and 6 lanes | bench, CI |
@@ -58,18 +59,18 @@ a report, a review row or a failing test, named in its commit.
 | Throughput, 273-PRB slot | at most 110,000 cycles at four lanes | 105,238 cycles (bench_slot_cycles) | bench |
 | Throughput at 2 and 6 lanes | scales inversely | 210,069 and 79,030 cycles; all nine runs pass at 2, 4 and 6 lanes with the RTL assertions on | `make bench-lanes` |
 | Intake rate, lanes idle | one pilot a cycle | 1000 per mille | bench |
-| Cells | about 50,000 placed; sign-off allows 1.5 times the limit file's 100,000 synthesized | 123,407 synthesized, 137,321 placed after routing (signoff), with 3,760 scan branch buffers and 4,429 hold buffers at the tree and 1,046 at global routing (r17: 144,496 with 11,504 hold buffers after the tree) | r19 |
-| SLVT share | at most 32% of cells | 11.6% of 137,321 cells (vt_share) | r19 |
+| Cells | about 50,000 placed; sign-off allows 1.5 times the limit file's 100,000 synthesized | 123,407 synthesized, 137,896 placed after the ECO round (signoff), with 3,760 scan branch buffers and 4,429 hold buffers at the tree and 1,046 at global routing (r17: 144,496 with 11,504 hold buffers after the tree) | r19e |
+| SLVT share | at most 32% of cells | 11.6% of 137,896 cells (vt_share) | r19e |
 | Broadcast and stall fanout | at most 32 loads a register after placement | passed (chain_fanout), and again on the routed database | r07, r15, r17, r19 |
 | Scan chains | 17, chain 16 on `clk_ring`, lengths within 10% | 17 chains: 1,009 or 1,010 flip-flops on `clk_core`, 1,021 on `clk_ring`, 1.2% apart; each traced from `scan_in` to its gated `scan_out` | r07 |
 | Coverage | 90% of lines and branches | 99.5% of lines, 99.3% of branches (RTL of `eafd60a`); CI passes coverage on `98fd35a` | CI |
 | Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20, 3 survivors (below; the same three in CI on `98fd35a`) | CI |
 | Bench on RTL | every run bit-exact against the model | 10 of 10 runs pass | CI |
-| Setup and hold at SS and FF, both modes | no negative slack | signoff, extracted, no ECO round: setup -32.8 ps (func, SS, 17 endpoints, lane 0 stage 5 to 6), shift setup met; hold -14.3 ps at FF, -8.5 ps at TT, -0.4 ps at SS (17, 5 and 1 pass-through inputs, both modes). r17e after its ECO round: -37.2 ps and -12.3 ps | r19 (signoff) |
-| Static IR drop | 3% per rail; the block's own budget 1.5% | signoff: VDD 1.30%, VSS 0.98%, both within the block's own budget (r15: 1.54% and 1.29%) | r19 |
-| DRC, LVS, antennas | clean | signoff: DRC passes (0 violations; 58,461 markers in 18 rules that stock blocks break too), LVS passes; antennas: the kit has no antenna rules | r19 |
-| Electrical | Liberty's slew and capacitance limits, a buffer at every port | signoff: 32 pins over the slew limit at SS, 10 at TT, 12 at FF (worst 0.347 ns at a scan enable leaf buffer and clock gate SE pins; r17e: 67); capacitance met; 20 scan ports without a buffer, which only the ECO stage adds | r19 (signoff) |
-| Power | reported | 104.6 mW on signoff's workload at TT (61.6 internal, 23.8 switching, 17.5 of it in the clock network, 1.2 leakage; r15: 103.0 mW) | r19 |
+| Setup and hold at SS and FF, both modes | no negative slack | signoff, extracted, after the ECO round: setup -24.2 ps (func, SS, 5 endpoints in the estimate output), shift setup met; hold met at every corner in both modes (worst +1.0 ps). Before the round (r19): -32.8 ps and -14.3 ps at FF | r19e (signoff) |
+| Static IR drop | 3% per rail; the block's own budget 1.5% | signoff: VDD 1.28%, VSS 0.98%, both within the block's own budget (r15: 1.54% and 1.29%) | r19e |
+| DRC, LVS, antennas | clean | signoff: DRC passes (0 violations; 58,412 markers in 18 rules that stock blocks break too), LVS passes; antennas: the kit has no antenna rules | r19e |
+| Electrical | Liberty's slew and capacitance limits, a buffer at every port | signoff: 25 pins over the slew limit at SS (worst 0.327 ns at offset tracker scan enable pins), 5 at FF (0.3208 ns), none at TT (r19 before the ECO round: 32; r17e: 67); capacitance met; every port buffered | r19e (signoff) |
+| Power | reported | 104.8 mW on signoff's workload at TT (61.7 internal, 23.9 switching, 17.5 of it in the clock network, 1.2 leakage; r15: 103.0 mW) | r19e |
 
 ## Status
 
@@ -96,18 +97,19 @@ Closed, with the run that shows it:
   r08), with the SRAM clocks on buffers of their own and a clock report of each clock's insertion delay and skew,
   the port-path registers against the mean, each SRAM's arrival with its inputs' worst hold at FF, and utilization
   (`scripts/flow/clock_report.tcl`, written after the tree by `make cts`).
-- The whole `signoff run` of both modes on run r19's final database without an ECO round (36 minutes at 10
-  jobs), recorded in `runs/signoff.csv`: 24 checks pass, among them lock, design, bench, coverage, mutants, size,
+- The whole `signoff run` of both modes on run r19e's final database (r19 after its ECO round; 35 minutes at 10
+  jobs), recorded in `runs/signoff.csv`: 25 checks pass, among them lock, design, bench, coverage, mutants, size,
   gatesim, equiv, rtl, structure, crossings, placement, macros, grid, routing, DRC, LVS, IR, power, corners,
-  parasitics, sdc, constrained, exceptions and goals; slack, clocks and electrical stay open (Open, below).
+  parasitics, sdc, constrained, exceptions, electrical's capacitance and port buffers, and hold at every corner;
+  setup, clocks and slew stay open (Open, below).
   Excerpts in runs/r19_scan_branches_local_gates.rst; r10's earlier whole run in runs/r10_first_full_pass.rst.
-- Own scripts on the final database of run r19 (`make signoff` runs them after the sign-off command): scan shift
+- Own scripts on the final databases of runs r19 and r19e (`make signoff` runs them after the sign-off command): scan shift
   through all 17 chains, the four-state reset simulation, the netlist latency simulation (lane latency and the
   pass-through's two cycles, cycle-exact against the RTL), chain fanout, SLVT share, stage slack on extracted
   parasitics, the floorplan and scan targets, and the clock report (insertion delay, skew, port registers, SRAM
   hold at FF, utilization).
 - Hand-off views (`make views`, one OpenROAD session a corner, without input drivers) and their read-back
-  (`make views-check`): on run r19 the abstract's size, all 1,316 RTL port bits on the abstract and both timing
+  (`make views-check`): on runs r19 and r19e the abstract's size, all 1,316 RTL port bits on the abstract and both timing
   models, and the models' setup and hold at the port registers (equal to the block's own timing) pass; see Open
   for clock-to-output. The integration notes (`doc/integration.rst`) still carry r10's figures.
 - Timing repair stages: repair on global-route parasitics (`flow/global_route.tcl`) and a scripted ECO stage on the
@@ -116,36 +118,36 @@ Closed, with the run that shows it:
 
 Open (every sign-off miss stands in `signoff/pending` with its figure):
 
-- Sign-off: r19's whole run (no ECO round) leaves slack, clocks and electrical open; each miss stands in
+- Sign-off: r19e's whole run leaves slack (setup only), clocks and electrical slew open; each miss stands in
   `signoff/pending` with its figure.
-- Timing: setup -32.8 ps at SS (17 endpoints, lane 0's stage 5 to stage 6) and hold -14.3 ps at FF (17
-  pass-through inputs, whose registers the routed tree clocks later than the global routes did). Global routing's
-  repair had reached -51.7 ps of setup: the worst path runs between two copies of the estimate output's rotation
-  gate, 170 ps apart, since with the 40 um reach one copy found no nearer tree net. Copies of one gate feed each
-  other's registers, so the balancing should hold them together as well as near the mean.
-- ECO stage: on r19 it read -32.8 ps and -14.1 ps before repair and +10.0 ps of hold after it (estimate; setup
-  -40.6 ps, since the changed nets are timed on global-route estimates). Routing the touched nets alone kept every
-  other net's wires (input extracted in a session of its own, so that no patch wire was lost) but took 47.8 GB
-  like a full routing, and stopped 36 minutes in with DRT-1231 at a scan input, which the stage's retry did not
-  recognise; the retry now reads the pin from the router's log (not yet run). A round that routes every net again
-  (r17e: 1 h 42 min, 46.6 GB, no violation) was started on r19 after this record.
-- Clock tree: port registers outside the window fell to 3 in signoff (r17e: 93), but clock slew at TT rose to
-  119.0 ps on 35 pins (r17e: 76.9 ps on 21), worst at the coefficient path's staging registers, and the register
-  arrivals spread 250.7 to 465.4 ps at SS (r17e: 308.0 to 510.2).
-- Scan ports: the chains are stitched after the port buffers are placed, so 20 scan ports meet logic without a
-  buffer until the ECO stage buffers them.
+- Timing: setup -24.2 ps at SS at 5 endpoints between two copies of the estimate output's rotation gate (170 ps
+  apart on global routes, since with the 40 um reach one copy found no nearer tree net). Before the ECO round the
+  worst was lane 0's stage 5 to 6 path with its launch clock 117.5 ps after its capture clock. Copies of one gate
+  feed each other's registers, so they need one matched branch of their own rather than each its nearest net.
+- ECO stage: the round that routes every net again works (r19e: 69.5 minutes of routing at 46.6 GB, no violation;
+  its repair estimate was 16 ps pessimistic). Routing the touched nets alone kept every other net's wires but took
+  47.8 GB like a full routing and stopped after 36 minutes with DRT-1231 at a scan input, which the stage's retry did
+  not recognise; the retry now reads the pin from the router's log, not yet run. So the round is still a whole
+  routing of the block, which the closure issue does not count as a repair stage's routing.
+- Clock tree: 3 port registers outside the window in signoff (r17e: 93), but clock slew at TT of 120.2 ps on 26
+  pins (r17e: 76.9 ps on 21), at the coefficient path's staging registers, whose gate copy's leaf buffer stands 40 um
+  from them; register arrivals 250.0 to 466.9 ps at SS (r17e: 308.0 to 510.2).
 - Detailed routing: met (no violation after eight passes, 1 h 6 min on 14 threads), but at 47.9 GB, over the 40 GB
   aim, with the machine's swap in use. M2 holds 58% of the first pass's violations.
-- Electrical: 32 pins over the slew limit at SS (a scan enable leaf buffer and clock gate SE pins, worst 0.347 ns
-  against 0.32), which the ECO stage's slew repair has not yet been seen to clear.
+- Electrical: 25 pins over the slew limit at SS after the ECO round (offset tracker scan enable pins, worst
+  0.327 ns against 0.32) and 5 at FF (0.3208 ns).
 - Views read-back: the timing models' clock-to-output at the port registers reads up to 11.7 ps (SS) and 5.3 ps
-  (FF) later than the block's own timing, so `make views-check` fails on r19 as on r10; the cause is not found.
+  (FF) later than the block's own timing, so `make views-check` fails on r19 and r19e as on r10. Read on r19e: with
+  extracted parasitics on a port's net, the block's own timing does not move until the outside load passes a few
+  femtofarads (a ring output reads 322.1 ps from 0 to 4 fF, 325.6 ps at 5.76 fF), while the model grows from its
+  first table point, about 2.6 ps a femtofarad; so at the constraints' 4 fF the block's own figure leaves the load
+  out. How the timer combines the two is not settled; the check stays failing.
 - The design has about 123,000 cells against the plan's 50,000. Each filter lane alone is about 13,500 cells. Two
   lanes would come nearest 50,000 cells but miss the throughput goal, so the lane count stays at four.
-- `make signoff` has not been run as one command from a clean checkout. r18 and r19 on this machine took about
-  30 minutes from synthesis to the tree, 22 for global routing with r19's tree, 66 for detailed routing, 6 for
-  the final stage and 36 for the whole sign-off run, about 2 h 40 min without the ECO round; the ECO round that
-  routes every net again took 1 h 53 min on r17.
+- `make signoff` has not been run as one command from a clean checkout. On this machine r18 and r19 took about 30
+  minutes from synthesis to the tree, 22 for global routing with r19's tree, 66 for detailed routing, 80 for the
+  ECO round, 8 for the final stage and 35 for the whole sign-off run: about 4 h 10 min, inside the 5 h 30 min aim,
+  though not yet measured as one command.
 
 Mutant survivors (signoff `mutants` on the RTL of `eafd60a`, and the same three in CI on `98fd35a`):
 
