@@ -6,13 +6,13 @@ modem top level, one per component carrier, on one configuration ring. Each sits
 edge and the equalizer on its east edge, and the demapper-to-equalizer bus crosses it in the north band. The ports and
 registers are specified in the interface description, and the function in the specification.
 
-Every figure below comes from run r19, read from its final database without an ECO round
+Every figure below comes from run r19e, run r19 after its ECO round, read from its final database
 (``results/asap7/hanoi_chest/base/6_final.odb`` of its flow folder) with the SPEF and GDS beside it, or from the
-whole sign-off run of r19 on the same database where the text says so. Run r19 is not signed off. Its sign-off run
-reads setup -32.8 ps at SS and hold -14.3 ps at FF (pass-through inputs), 3 port registers outside the clock window,
-clock slew over its limit on 35 pins and 20 scan ports without a buffer, so the views describe a block that does not
-meet all its budgets yet. The targets that regenerate every figure are listed under Hand-off views, so that a later
-run replaces r19's figures.
+whole sign-off run of r19e on the same database where the text says so. Run r19e is not signed off. Its sign-off run
+reads setup -24.2 ps at SS (five estimate-output endpoints), 3 port registers outside the clock window, clock slew
+over its limit on 26 pins and 25 pins over the slew limit at SS; hold passes at every corner. The views describe a
+block that does not meet all its budgets yet. The targets that regenerate every figure are listed under Hand-off
+views, so that a later run replaces r19e's figures.
 
 Neighbours
 ----------
@@ -128,37 +128,37 @@ below with the block's 5% derate.
      - Registers
    * - ``clk_core``
      - SS
-     - 214.2
-     - 317.3
-     - 428.9
+     - 213.5
+     - 317.1
+     - 430.3
      - 16,158
    * - ``clk_core``
      - FF
-     - 128.5
-     - 198.3
-     - 298.8
+     - 127.8
+     - 198.2
+     - 284.3
      - 16,158
    * - ``clk_ring``
      - SS
-     - 112.9
-     - 165.5
+     - 112.6
+     - 165.3
      - 177.9
      - 1,021
    * - ``clk_ring``
      - FF
-     - 74.9
+     - 74.7
      - 106.1
-     - 116.0
+     - 115.9
      - 1,021
 
 The port budgets count from the block's mean register arrival. Clock the registers of the RE buffer, the descriptor
-source and the equalizer that face the block about one mean insertion later than the block's ``clk_core`` pin, 317.3
-ps at SS and 198.3 ps at FF. Check hold at FF, because your tree need not scale between the corners as the block's
+source and the equalizer that face the block about one mean insertion later than the block's ``clk_core`` pin, 317.1
+ps at SS and 198.2 ps at FF. Check hold at FF, because your tree need not scale between the corners as the block's
 does. Both estimators must get the same ``clk_ring``, because bytes pass from node to node on it. On the link from the
-first estimator's ``ring_out_*`` to the second's ``ring_in_*``, the earliest clock-to-output at FF is 156.2 ps and the
-largest hold figure 80.8 ps, both with the block's derates, so the second estimator's ``clk_ring`` pin may see its edge
-at most 75 ps after the first's, plus the link's own wire delay. At SS the latest clock-to-output (349.5 ps) and the
-largest setup figure (409.9 ps) leave about 4.2 ns of the period for the wire and the skew.
+first estimator's ``ring_out_*`` to the second's ``ring_in_*``, the earliest clock-to-output at FF is 156.0 ps and the
+largest hold figure 77.0 ps, both with the block's derates, so the second estimator's ``clk_ring`` pin may see its edge
+at most 79 ps after the first's, plus the link's own wire delay. At SS the latest clock-to-output (349.5 ps) and the
+largest setup figure (412.7 ps) leave about 4.2 ns of the period for the wire and the skew.
 
 Port timing
 -----------
@@ -272,7 +272,7 @@ Test
 ----
 
 Scan has 17 chains from ``scan_in[i]`` to ``scan_out[i]``, 0 to 15 on ``clk_core`` and chain 16 on ``clk_ring``. In
-run r19 chains 0 and 8 hold 1,009 flip-flops, chains 1 to 7 and 9 to 15 hold 1,010 and chain 16 holds 1,021. A scan
+run r19e chains 0 and 8 hold 1,009 flip-flops, chains 1 to 7 and 9 to 15 hold 1,010 and chain 16 holds 1,021. A scan
 flip-flop has only a QN output, so the chains invert. The hand-off file of the chains gives each flip-flop's position
 and inversion. ``scan_en`` selects shift and drives the clock gates' test enable, and it gates ``scan_out``, which
 stays low while ``scan_en`` is low. ``test_mode`` bypasses both reset synchronizers, so that the reset pins act
@@ -316,37 +316,37 @@ straps.
 
 The specification allows 3% of static drop on each rail, and the drops of the levels add. The budget gives the block
 1.5% from its M9 straps to its cell rails and leaves 1.5% to the top level for its bumps, package and M9 feed. The
-sign-off run of r19 read the block's own drop with its M9 straps as ideal sources. The drops are estimates, because
+sign-off run of r19e read the block's own drop with its M9 straps as ideal sources. The drops are estimates, because
 they rest on the power below.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Block's drop, r19 (estimate)
+     - Block's drop, r19e (estimate)
      - Block's budget
      - Left to the top by the budget
-     - Left to the top by r19
+     - Left to the top by r19e
    * - ``VDD``
-     - 1.30% (9.1 mV)
+     - 1.28% (9.0 mV)
      - 1.5%
      - 1.5%
-     - 1.70%
+     - 1.72%
    * - ``VSS``
-     - 0.98% (6.9 mV)
+     - 0.98% (6.8 mV)
      - 1.5%
      - 1.5%
      - 2.02%
 
-Run r19 meets the block's budget on both rails. Plan the top's grid to the 1.5% budget. The sign-off run of r19
-measured 104.6 mW per block on the bench's sustained workload at TT (an estimate, since 42.3 mW of it is the SRAMs'
-power from their typical-only view), of which 17.5 mW is the clock and 1.2 mW leakage. Two blocks take about 209 mW.
+Run r19e meets the block's budget on both rails. Plan the top's grid to the 1.5% budget. The sign-off run of r19e
+measured 104.8 mW per block on the bench's sustained workload at TT (an estimate, since 42.3 mW of it is the SRAMs'
+power from their typical-only view), of which 17.5 mW is the clock and 1.2 mW leakage. Two blocks take about 210 mW.
 
 Flat timing
 -----------
 
 The timing models carry the block's nominal timing. ``write_timing_model`` sets the block's 5% derate aside, and the
-read-back shows their setup and hold figures equal to the block's own timing without derates (r19: 0.00 ps). With
+read-back shows their setup and hold figures equal to the block's own timing without derates (r19e: 0.00 ps). With
 its derates the block needs up to the margin in parentheses in the read-back tables more, which a top level does not
 add, since it derates no timing check inside a model. When you time with the models, add that margin to their setup
 and hold figures, or time flat with the netlist and its SPEF.
@@ -355,7 +355,7 @@ A model holds only the latest clock-to-output of each output, and the top level 
 registers too. The earliest clock-to-output, with derates, lies up to the gap column of the last read-back table
 below the model's figure, so time hold on every path from the block flat, or against the earliest figures of that
 table. The model's clock-to-output at the block's own 4 fF load is also later than the block's own timing, by up to
-11.7 ps at SS and 5.3 ps at FF (r19, as on r10), and the read-back reports it as a failure. Read on run r10's views
+11.7 ps at SS and 5.3 ps at FF (r19e, as on r10), and the read-back reports it as a failure. Read on run r10's views
 at ``est_data[115]`` at SS (OpenSTA, the slow model in a top of its own; the block in an OpenROAD session with its
 SPEF, no derates):
 
@@ -381,13 +381,17 @@ SPEF, no derates):
 The model grows with the load from its table, as the port's driver does, while the block's own timing does not move
 between 0 and 4 fF. The model at no outside load equals the block's figure at any load up to 4 fF. Writing the model
 with the outputs' load set to 0 gave the same tables, so the model does not carry the constraints' load twice. The
-cause lies in how the block's own timing takes the port's load on a net with extracted parasitics, and is not
-settled. Until it is, take the model's figure: it is the later one, and the safe one for setup at your receivers.
+cause lies in how the block's own timing takes the port's load on a net with extracted parasitics. Read again on run
+r19e's database at SS, one output at a time: ``ring_out_data[3]`` reads 322.1 ps at every outside load from 0 to
+4 fF and 325.6 ps at 5.76 fF, ``est_data[5]`` 403.1 ps up to 4 fF, while the model grows from its first table point
+by about 2.6 ps a femtofarad. The block's own timing thus leaves the constraints' 4 fF out; how the timer combines
+the load with the extracted net is not settled. Take the model's figure: it counts the load, and it is the later
+one, the safe one for setup at your receivers.
 
 When you time flat, keep at least 10 ps of hold slack on every path into and out of the block. That is the margin to
 which the block's flow repairs hold (``HOLD_SLACK_MARGIN``), and the block's internal hold can read a few picoseconds
-worse in the top's parasitics than alone. Run r19 does not have that margin yet (hold -14.3 ps at FF in its
-sign-off run, at the pass-through inputs).
+worse in the top's parasitics than alone. Run r19e does not have that margin yet (hold +1.0 ps at its worst in
+its sign-off run, at the pass-through inputs).
 
 Hand-off views
 --------------
@@ -431,15 +435,16 @@ block does.
 ``make views-check-tests`` shows that the check fails on each bad input kept in ``tests/cases/flow``: a pin removed,
 a wrong size, a missing file, an unparsed line and a model with every setup figure 30 ps late.
 
-Read-back of run r19
-~~~~~~~~~~~~~~~~~~~~
+Read-back of run r19e
+~~~~~~~~~~~~~~~~~~~~~
 
-The views were written by ``make views`` from run r19's ``6_final.odb``, ``6_final.gds`` and ``6_final.spef`` (its
-final database without an ECO round), and read back by ``make views-check``. The outline matched the die (316.71 by
-160.65 um), all 1,316 port bits of the RTL top were pins of the abstract and of both models with their directions,
-every pin lay on its edge and layer, and the supply nets had 34 (``VDD``) and 35 (``VSS``) straps on M9 and 23 each
-on M8. No port figure passes through an SRAM, so none rests on the SRAMs' typical-only timing view. The check failed
-on run r19, on 1,307 of the 1,308 clock-to-output figures (654 outputs at two corners), as the first table shows.
+The views were written by ``make views`` from run r19e's ``6_final.odb``, ``6_final.gds`` and ``6_final.spef``, and
+read back by ``make views-check``. The outline matched the die (316.71 by 160.65 um), all 1,316 port bits of the RTL
+top were pins of the abstract and of both models with their directions, every pin lay on its edge and layer, and the
+supply nets had 34 (``VDD``) and 35 (``VSS``) straps on M9 and 23 each on M8. No port figure passes through an SRAM,
+so none rests on the SRAMs' typical-only timing view. The check failed on run r19e, on 1,307 of the 1,308
+clock-to-output figures (654 outputs at two corners), as the first table shows; run r19, before the ECO round, read
+the same.
 
 .. list-table::
    :header-rows: 1
@@ -459,7 +464,7 @@ on run r19, on 1,307 of the 1,308 clock-to-output figures (654 outputs at two co
    * - SS
      - Clock-to-output
      - 654
-     - 11.72
+     - 11.69
    * - FF
      - Setup
      - 612
@@ -486,33 +491,33 @@ test row are the ``scan_in`` pins in the ``func`` mode.
      - Hold (ps)
      - Clock-to-output (ps)
    * - Bus in
-     - -0.4 (+23.0)
-     - 261.6 (+23.6)
+     - -15.0 (+24.1)
+     - 259.5 (+24.8)
      -
    * - Descriptor
-     - -33.7 (+23.3)
-     - 224.9 (+21.5)
-     - 552.6 (+23.1)
+     - -32.9 (+23.4)
+     - 224.8 (+21.7)
+     - 553.5 (+23.1)
    * - Estimates
-     - 45.8 (+26.0)
-     - 207.3 (+19.7)
-     - 708.3 (+24.0)
+     - 46.8 (+25.9)
+     - 208.1 (+19.7)
+     - 702.5 (+23.7)
    * - Pilots
-     - -41.7 (+21.8)
-     - 212.7 (+21.9)
-     - 557.8 (+26.7)
+     - -22.9 (+21.8)
+     - 195.8 (+22.0)
+     - 557.7 (+26.7)
    * - Ring
-     - 377.7 (+32.2)
-     - 100.3 (+13.7)
+     - 380.3 (+32.4)
+     - 96.1 (+13.8)
      - 344.5 (+6.3)
    * - Test
-     - -49.6 (+31.1)
-     - 245.6 (+31.9)
+     - -21.5 (+34.1)
+     - 245.0 (+35.0)
      -
    * - Bus out
      -
      -
-     - 508.6 (+17.0)
+     - 507.3 (+17.0)
 
 .. list-table::
    :header-rows: 1
@@ -522,33 +527,33 @@ test row are the ``scan_in`` pins in the ``func`` mode.
      - Hold (ps)
      - Clock-to-output (ps)
    * - Bus in
-     - -18.7 (+13.5)
-     - 170.1 (+13.9)
+     - -24.2 (+14.0)
+     - 156.1 (+14.5)
      -
    * - Descriptor
-     - -35.5 (+14.2)
+     - -38.2 (+14.1)
      - 149.4 (+12.6)
-     - 311.4 (+13.4)
+     - 312.0 (+13.4)
    * - Estimates
-     - -12.5 (+17.2)
-     - 138.7 (+11.9)
-     - 428.7 (+15.9)
+     - -10.3 (+17.3)
+     - 139.4 (+11.9)
+     - 424.0 (+15.6)
    * - Pilots
-     - -58.8 (+12.5)
-     - 150.6 (+12.9)
-     - 330.0 (+15.8)
+     - -48.7 (+12.5)
+     - 142.1 (+13.4)
+     - 330.1 (+15.8)
    * - Ring
-     - 199.7 (+18.7)
-     - 73.2 (+9.1)
-     - 192.9 (+4.2)
+     - 202.6 (+18.8)
+     - 70.4 (+8.9)
+     - 194.1 (+4.2)
    * - Test
-     - -19.5 (+18.9)
-     - 156.2 (+19.4)
+     - -24.5 (+20.3)
+     - 147.1 (+20.8)
      -
    * - Bus out
      -
      -
-     - 303.1 (+10.3)
+     - 302.9 (+10.3)
 
 The last table gives each interface's earliest clock-to-output with derates and its smallest model figure, which is
 a latest one, and the largest gap between the two at any one output.
@@ -564,39 +569,39 @@ a latest one, and the largest gap between the two at any one output.
      - Model, FF (ps)
      - Gap, FF (ps)
    * - Bus out
-     - 373.1
-     - 432.4
-     - 71.2
-     - 218.9
-     - 245.2
+     - 373.8
+     - 433.2
+     - 70.7
+     - 219.4
+     - 245.8
      - 30.2
    * - Descriptor
-     - 405.8
-     - 552.6
+     - 406.7
+     - 553.5
      - 146.8
-     - 236.7
-     - 311.4
-     - 74.8
+     - 237.2
+     - 312.0
+     - 74.9
    * - Estimates
-     - 336.5
-     - 389.5
-     - 271.7
-     - 215.2
+     - 336.0
+     - 388.9
+     - 265.0
+     - 215.1
      - 244.6
-     - 172.1
+     - 166.7
    * - Pilots
-     - 436.4
-     - 557.8
-     - 121.4
-     - 271.4
-     - 330.0
-     - 58.5
+     - 436.0
+     - 557.7
+     - 121.7
+     - 271.0
+     - 330.1
+     - 59.1
    * - Ring
-     - 272.1
-     - 309.4
-     - 50.7
-     - 156.2
-     - 175.6
+     - 271.9
+     - 309.2
+     - 50.6
+     - 156.0
+     - 175.4
      - 25.2
 
 To see the check fail on each bad input kept in ``tests/cases/flow``, run after ``make views-check``::
