@@ -111,7 +111,7 @@ Closed, with the run that shows it:
 - Hand-off views (`make views`, one OpenROAD session a corner, without input drivers) and their read-back
   (`make views-check`): on runs r19 and r19e the abstract's size, all 1,316 RTL port bits on the abstract and both timing
   models, and the models' setup and hold at the port registers (equal to the block's own timing) pass; see Open
-  for clock-to-output. The integration notes (`doc/integration.rst`) still carry r10's figures.
+  for clock-to-output. The integration notes (`doc/integration.rst`) carry r19e's figures.
 - Timing repair stages: repair on global-route parasitics (`flow/global_route.tcl`) and a scripted ECO stage on the
   routed database with extracted parasitics read per corner (`make eco`, `flow/eco.tcl`), which `make final` reads.
 - RTL freeze at `eafd60a`, with the one change above.
