@@ -176,13 +176,13 @@ RTL patches that each assertion must catch, and the flow through global placemen
 supply check, the floorplan and scan checks, their bad inputs and `signoff run --early` then run together on the
 placed database.
 
-CI passed in 16 min 19 s (979 s) on a clean clone of commit `839d0fd` (`.ci/run`, empty HOME), inside the aim of
-20 minutes. The time of each part was last measured on commit `4a0f69e`, where CI took 24 min 22 s on another
-machine: the flow through global placement (synthesis, floorplan, scan stitching, timing- and routability-driven
-global placement) set that time at 21 min 7 s; the sign-off RTL checks (6 min 9 s) and the assertion bench (2 min
-53 s) ran in the same time, and the checks on the placed database added about 3 minutes (supply 3 s, flow checks
-70 s, `signoff --early` 134 s and the bad inputs 183 s, side by side). No check was weakened to save time; the
-flow through global placement remains the part that sets CI's time.
+CI passed in 20 min 36 s on a clean clone of commit `d9866ed` (`.ci/run`, empty HOME, this machine otherwise
+idle), against the aim of 20 minutes; the landing before took 16 min 19 s on `839d0fd`. The flow through global
+placement (synthesis, floorplan, scan stitching, timing- and routability-driven global placement) set that time at
+17 min 12 s; the sign-off RTL checks (4 min 41 s) and the assertion bench (1 min 51 s) ran in the same time, and the
+checks on the placed database added about 3 minutes (supply 3 s, flow checks 59 s, `signoff --early` 125 s and the
+bad inputs 193 s, side by side). No check was weakened to save time; the flow through global placement remains the
+part that sets CI's time.
 
 | Target | What it does |
 |---|---|
