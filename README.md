@@ -128,7 +128,7 @@ Open (every sign-off miss stands in `signoff/pending` with its figure):
   its repair estimate was 16 ps pessimistic). Routing the touched nets alone kept every other net's wires but took
   47.8 GB like a full routing and stopped after 36 minutes with DRT-1231 at a scan input, which the stage's retry did
   not recognise; the retry now reads the pin from the router's log, not yet run. So the round is still a whole
-  routing of the block, which the closure issue does not count as a repair stage's routing.
+  routing of the block, not the repair of the touched nets alone that the ECO stage aims at.
 - Clock tree: 3 port registers outside the window in signoff (r17e: 93), but clock slew at TT of 120.2 ps on 26
   pins (r17e: 76.9 ps on 21), at the coefficient path's staging registers, whose gate copy's leaf buffer stands 40 um
   from them; register arrivals 250.0 to 466.9 ps at SS (r17e: 308.0 to 510.2).
