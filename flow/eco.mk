@@ -1,30 +1,44 @@
 # Hanoi-ChEst timing repair after routing
 
 # Repair rounds on the routed database, each in its own session
+# Settings given as a list hold one word for each round.
+# One round is the default. The second round, with the clock corrections of flow/eco_clock.tcl, is chosen by
+# FLOW_ECO_ROUNDS=2; it has not yet run to its end (run record r19f).
 FLOW_ECO_ROUNDS ?= 1
 FLOW_ECO_SETUP_MOVES ?= unbuffer,vt_swap,sizeup,swap,buffer
 FLOW_ECO_HOLD ?= 1
 # Setup margin of both repairs (ps); the hold margin is the flow's HOLD_SLACK_MARGIN
 FLOW_ECO_SETUP_MARGIN ?= 20
+# Margin below the slew and capacitance limits (percent), for each round
+FLOW_ECO_SLEW_MARGIN ?= 0 5
+# Clock corrections on the extracted timing (flow/eco_clock.tcl), for each round, and the slew at the slow corner
+# above which a leaf buffer moves to its registers (ps): sign-off's limit is 60 ps at TT, and on run r19e the flow's
+# extraction read some of the clock pins that sign-off found at 67 to 69 ps under 60
+FLOW_ECO_CLOCK ?= 0 1
+FLOW_ECO_CLOCK_SLEW ?= 50
 # Surplus hold buffers off setup-critical paths first (flow/eco_unhold.tcl), keeping this much hold (ps)
 FLOW_ECO_UNHOLD ?= 1
 FLOW_ECO_UNHOLD_HOLD_MARGIN ?= 15
 FLOW_ECO_PORT_BUFFER ?= BUFx4_ASAP7_75t_R
-# Nets routed again after repair: all of them (from their global routes), or only those whose pins changed
-# Routing the touched nets alone stopped on run r19 with DRT-1231 after 36 minutes at 47.8 GB, no less memory than
-# routing the block; its retry is mended but not yet run, so the stage routes every net again, as on r17e and r19.
-FLOW_ECO_REROUTE ?= all
+# Nets routed again after repair, for each round: all of them (from their global routes), or only those whose pins
+# changed, with the nets of their neighbours of at most FLOW_ECO_NEIGHBOUR_PINS pins
+# The first round routes every net, as on r17e and r19e; routing the touched nets alone stopped on run r19 with
+# DRT-1231 after 36 minutes at 47.8 GB, on a pin beside a new cell.
+FLOW_ECO_REROUTE ?= all touched
+FLOW_ECO_NEIGHBOUR_PINS ?= 40
 FLOW_ECO_REPORT := $(FLOW_CHECKS)/eco_timing.txt
 
 .PHONY: eco
 
 $(FLOW_STAMPS)/eco: FORCE
 	@mkdir -p $(FLOW_WORK)
-	@printf 'FLOW_ECO_ROUNDS=%s\nFLOW_ECO_SETUP_MOVES=%s\nFLOW_ECO_HOLD=%s\nFLOW_ECO_PORT_BUFFER=%s\nFLOW_ECO_REROUTE=%s\nDETAILED_ROUTE_END_ITERATION=%s\nFLOW_ECO_SETUP_MARGIN=%s\nFLOW_ECO_UNHOLD=%s\nFLOW_ECO_UNHOLD_HOLD_MARGIN=%s\n' \
-	  $(FLOW_ECO_ROUNDS) $(FLOW_ECO_SETUP_MOVES) $(FLOW_ECO_HOLD) $(FLOW_ECO_PORT_BUFFER) $(FLOW_ECO_REROUTE) \
+	@printf 'FLOW_ECO_ROUNDS=%s\nFLOW_ECO_SETUP_MOVES=%s\nFLOW_ECO_HOLD=%s\nFLOW_ECO_PORT_BUFFER=%s\nFLOW_ECO_REROUTE=%s\nDETAILED_ROUTE_END_ITERATION=%s\nFLOW_ECO_SETUP_MARGIN=%s\nFLOW_ECO_UNHOLD=%s\nFLOW_ECO_UNHOLD_HOLD_MARGIN=%s\nFLOW_ECO_SLEW_MARGIN=%s\nFLOW_ECO_CLOCK=%s\nFLOW_ECO_CLOCK_SLEW=%s\nFLOW_ECO_NEIGHBOUR_PINS=%s\n' \
+	  $(FLOW_ECO_ROUNDS) $(FLOW_ECO_SETUP_MOVES) $(FLOW_ECO_HOLD) $(FLOW_ECO_PORT_BUFFER) "$(FLOW_ECO_REROUTE)" \
 	  $(FLOW_ROUTE_PASSES) $(FLOW_ECO_SETUP_MARGIN) $(FLOW_ECO_UNHOLD) $(FLOW_ECO_UNHOLD_HOLD_MARGIN) \
+	  "$(FLOW_ECO_SLEW_MARGIN)" "$(FLOW_ECO_CLOCK)" $(FLOW_ECO_CLOCK_SLEW) $(FLOW_ECO_NEIGHBOUR_PINS) \
 	  > $(FLOW_WORK)/eco_settings.txt
 	@$(FLOW_STAMP) $@ $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/eco_unhold.tcl $(FLOW_ROOT)/flow/eco_extract.tcl \
+	  $(FLOW_ROOT)/flow/eco_clock.tcl $(FLOW_ROOT)/flow/clock_procs.tcl $(FLOW_ROOT)/flow/spef_drop.py \
 	  $(FLOW_ROOT)/scripts/flow/eco_report.py $(FLOW_ROOT)/constraints/flow.sdc $(FLOW_WORK)/eco_settings.txt
 
 eco: $(FLOW_RESULTS)/5_4_eco.odb
@@ -43,7 +57,11 @@ $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/eco
 	  ECO_INPUT=$$input ECO_INPUT_SPEF=$(FLOW_WORK)/objects/asap7/hanoi_chest/base/$$input.spef \
 	    ECO_OUTPUT=5_4_eco_$$round ECO_ROUND=$$round ECO_REPORT=$(FLOW_ECO_REPORT) \
 	    ECO_SETUP_MOVES=$(FLOW_ECO_SETUP_MOVES) ECO_HOLD=$(FLOW_ECO_HOLD) ECO_PORT_BUFFER=$(FLOW_ECO_PORT_BUFFER) \
-	    ECO_REROUTE=$(FLOW_ECO_REROUTE) ECO_SETUP_MARGIN=$(FLOW_ECO_SETUP_MARGIN) ECO_UNHOLD=$(FLOW_ECO_UNHOLD) \
+	    ECO_REROUTE=$$(echo $(FLOW_ECO_REROUTE) | cut -d' ' -f$$round) \
+	    ECO_SLEW_MARGIN=$$(echo $(FLOW_ECO_SLEW_MARGIN) | cut -d' ' -f$$round) \
+	    ECO_CLOCK=$$(echo $(FLOW_ECO_CLOCK) | cut -d' ' -f$$round) ECO_CLOCK_SLEW=$(FLOW_ECO_CLOCK_SLEW) \
+	    ECO_NEIGHBOUR_PINS=$(FLOW_ECO_NEIGHBOUR_PINS) \
+	    ECO_SETUP_MARGIN=$(FLOW_ECO_SETUP_MARGIN) ECO_UNHOLD=$(FLOW_ECO_UNHOLD) \
 	    ECO_UNHOLD_HOLD_MARGIN=$(FLOW_ECO_UNHOLD_HOLD_MARGIN) \
 	    DETAILED_ROUTE_END_ITERATION=$(FLOW_ROUTE_PASSES) \
 	    $(FLOW_ORFS) RUN_LOG_NAME_STEM=5_4_eco_$$round run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl || exit 1; \

@@ -105,10 +105,6 @@ proc net_pins {} {
 # +0.6 ps of setup, and its new hold buffers, judged without their wires, left -37.2 ps after routing.
 remove_fillers
 global_route -start_incremental
-estimate_parasitics -global_routing
-read_extracted $::env(ECO_INPUT_SPEF)
-report_slack before
-step_done read_input
 
 # Record cells and pins before repair
 set cells {}
@@ -116,14 +112,41 @@ foreach inst [$block getInsts] {
   dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 set pins_before [net_pins]
-step_done record
 
+# Clock corrections on the extracted timing (flow/eco_clock.tcl), recorded as changes so that their cells are
+# legalized and their nets routed again
+# They come before the estimates: the estimator tracks every change made after it, and the next repair stopped with
+# EST-0104 ("inconsistent parasitics state") when the corrections followed it. The rules time the block on the
+# extracted parasitics alone; the changed nets are then estimated, below, from their global routes.
+set input_spef $::env(ECO_INPUT_SPEF)
+if {$::env(ECO_CLOCK)} {
+  read_extracted $::env(ECO_INPUT_SPEF)
+  report_slack before
+  step_done read_input
+  source [file join [file dirname [info script]] eco_clock.tcl]
+  step_done clock
+}
+estimate_parasitics -global_routing
+read_extracted $input_spef
+if {$input_spef ne $::env(ECO_INPUT_SPEF)} {
+  file delete $input_spef
+}
+if {!$::env(ECO_CLOCK)} {
+  report_slack before
+  step_done read_input
+} else {
+  report_slack clock
+  step_done estimate
+}
 
 # Repair slew and capacitance at both corners
 # The resizer warns that it estimates the untouched nets' wires from their global routes (EST-0027); their
 # extracted parasitics stay in use for timing. This first repair also sets up the detailed placer's grid, without
 # which insert_buffer stops in its legality check (signal 8, run r17f's first attempt).
-repair_design
+# Sign-off extracts the block afresh: run r19e's round, which repaired without a margin, left 25 pins at SS up to 2.2%
+# over the slew limit (0.327 ns against 0.32). ECO_SLEW_MARGIN is the margin kept below the slew and capacitance
+# limits, in percent.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 step_done repair_design
 
 # Buffer every port that meets logic directly
@@ -172,7 +195,7 @@ step_done port_buffers
 # Repair slew and capacitance again for the port buffers' nets
 # Run r17e repaired only before buffering the ports, and its scan_out port buffers then stood at the ports with
 # 0.80 ns of slew at SS on their inputs, at the end of long nets.
-repair_design
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 step_done repair_ports
 
 # Take surplus hold buffers off setup-critical paths (flow/eco_unhold.tcl)
@@ -224,12 +247,15 @@ check_placement -verbose
 global_connect
 set added 0
 set changed 0
+set moved_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $cells $name]} {
     incr added
+    lappend moved_cells $inst
   } elseif {[dict get $cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
     incr changed
+    lappend moved_cells $inst
   }
 }
 step_done placement
@@ -283,6 +309,50 @@ foreach name [lsort -unique $named] {
 }
 puts $report [format "round %d input_violations %d nets_named %d" $round $input_violations \
   [llength [lsort -unique $named]]]
+
+# Remove the wires of the nets of each new or changed cell's neighbours in its row, when only touched nets are routed
+# The router computes pin access only for cells whose nets it routes. Run r19's round, which routed the touched
+# nets alone, stopped in its third pass on a scan input beside a new hold buffer whose wires it had kept
+# (DRT-1231); the neighbours' nets are routed with the touched ones instead. Nets of more than
+# ECO_NEIGHBOUR_PINS pins keep their wires.
+if {$::env(ECO_REROUTE) eq "touched"} {
+  set rows [dict create]
+  set row_step [expr {2 * [$block getDbUnitsPerMicron]}]
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    for {set x [expr {[$box xMin] / $row_step}]} {$x <= [$box xMax] / $row_step} {incr x} {
+      dict lappend rows [list [$box yMin] $x] $inst
+    }
+  }
+  set neighbour_nets 0
+  foreach inst $moved_cells {
+    set box [$inst getBBox]
+    for {set x [expr {[$box xMin] / $row_step - 1}]} {$x <= [$box xMax] / $row_step + 1} {incr x} {
+      if {![dict exists $rows [list [$box yMin] $x]]} {
+        continue
+      }
+      foreach other [dict get $rows [list [$box yMin] $x]] {
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}
+              || [llength [$net getITerms]] > $::env(ECO_NEIGHBOUR_PINS)} {
+            continue
+          }
+          if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            lappend touched [$net getName]
+            incr neighbour_nets
+          }
+        }
+      }
+    }
+  }
+  set touched [lsort -unique $touched]
+  puts $report [format "round %d neighbour_nets %d" $round $neighbour_nets]
+}
 puts $report [format "round %d cells_added %d cells_changed %d nets_rerouted %d" $round $added $changed \
   [llength $touched]]
 

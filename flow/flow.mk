@@ -237,6 +237,12 @@ flow_tests:
 	  $(FLOW_TESTS)/scan_shift
 	$(FLOW_EXPECT) eco_report "eco_report: FAIL round 1 ends with 3 routing violations" $(FLOW_TESTS)/eco_report.log \
 	  python3 $(FLOW_ROOT)/scripts/flow/eco_report.py $(FLOW_CASES)/eco_report_added.txt 1
+	$(FLOW_EXPECT) spef_drop "spef_drop: nets not in" $(FLOW_TESTS)/spef_drop.log \
+	  python3 $(FLOW_ROOT)/flow/spef_drop.py $(FLOW_CASES)/spef_small.spef $(FLOW_CASES)/spef_drop_absent.txt \
+	  $(FLOW_TESTS)/spef_drop.spef
+	python3 $(FLOW_ROOT)/flow/spef_drop.py $(FLOW_CASES)/spef_small.spef $(FLOW_CASES)/spef_drop_present.txt \
+	  $(FLOW_TESTS)/spef_kept.spef
+	test "$$(grep -c '^\*D_NET' $(FLOW_TESTS)/spef_kept.spef)" = 1
 	$(FLOW_EXPECT) floorplan_report "no floorplan report" $(FLOW_TESTS)/floorplan_report.log \
 	  $(FLOW_PYTHON) $(FLOW_ROOT)/scripts/flow/floorplan_check.py $(FLOW_CHECK_DB) $(FLOW_ROOT)/flow/config.mk \
 	  $(FLOW_TESTS)/missing.json

@@ -10,7 +10,7 @@ ends with more routing violations than its input had fails. The sign-off run jud
 import re
 import sys
 
-SLACK = re.compile(r"^round (\d+) (before|repaired|after) (slow|fast) setup_wns_ps (-?\d+\.\d) "
+SLACK = re.compile(r"^round (\d+) (before|clock|repaired|after) (slow|fast) setup_wns_ps (-?\d+\.\d) "
                    r"setup_tns_ps (-?\d+\.\d) hold_wns_ps (-?\d+\.\d) hold_tns_ps (-?\d+\.\d)$")
 FORMS = [
     re.compile(r"^round (\d+) step \S+ +\d+ s +\d+\.\d GB$"),
@@ -21,6 +21,15 @@ FORMS = [
     re.compile(r"^round (\d+) nets_rerouted_all (\d+)$"),
     re.compile(r"^round (\d+) unhold_removed (\d+) unhold_moved (\d+)$"),
     re.compile(r"^round (\d+) unreachable_pin \S+$"),
+    re.compile(r"^round (\d+) neighbour_nets (\d+)$"),
+    re.compile(r"^round (\d+) clock_changes (\d+)$"),
+    re.compile(r"^round (\d+) clock_moved \S+ slew_ps -?\d+\.\d from -?\d+\.\d,-?\d+\.\d to -?\d+\.\d,-?\d+\.\d$"),
+    re.compile(r"^round (\d+) clock_gate_kept \S+ capture_ps -?\d+\.\d launch_ps -?\d+\.\d$"),
+    re.compile(r"^round (\d+) clock_gate_moved \S+ capture_ps -?\d+\.\d launch_ps -?\d+\.\d from \S+ to \S+ "
+               r"arrival_ps -?\d+\.\d to -?\d+\.\d$"),
+    re.compile(r"^round (\d+) clock_register_kept \S+ arrival_ps -?\d+\.\d mean_ps -?\d+\.\d$"),
+    re.compile(r"^round (\d+) clock_register_moved \S+ from \S+ to \S+ arrival_ps -?\d+\.\d to -?\d+\.\d "
+               r"mean_ps -?\d+\.\d$"),
     re.compile(r"^unhold_(removed|kept) \S+ setup_ps -?\d+\.\d hold_ps -?\d+\.\d( fast_delay_ps -?\d+\.\d)?$"),
     re.compile(r"^unhold_moved \S+ from \S+ setup_ps -?\d+\.\d hold_ps -?\d+\.\d fast_delay_ps -?\d+\.\d$"),
 ]
