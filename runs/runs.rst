@@ -263,6 +263,17 @@ count (buffers and ties included) and the placed instance count (taps and repair
      - 0 at global routing
      - 0 after 8 router passes (69.5 min, 14 threads); signoff's routing and DRC pass
      - 312.4 x 156.3
+   * - r19f
+     - ``98fd35a``
+     - second ECO round on r19e with clock corrections (flow of ``9dbc6eb``): corrections printed, repair not finished (machine replaced)
+     - 123,414
+     - 27 leaf buffers, 1 gate copy and 6 port registers moved
+     - -14.5 after the corrections (estimate)
+     - -0.05 after the corrections (estimate)
+     - -27.7 after the corrections at FF (estimate, before hold repair)
+     - not run
+     - not routed
+     - 312.4 x 156.3
 
 Hold figures before the tree are those of the SRAM inputs, which the clock tree stage repairs. Runs r01 and r02 were made with the flow
 scripts of commit ``da30cc8`` in their working state of the time; r03 with that commit's scripts.
