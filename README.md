@@ -128,7 +128,12 @@ Open (every sign-off miss stands in `signoff/pending` with its figure):
   its repair estimate was 16 ps pessimistic). Routing the touched nets alone kept every other net's wires but took
   47.8 GB like a full routing and stopped after 36 minutes with DRT-1231 at a scan input, which the stage's retry did
   not recognise; the retry now reads the pin from the router's log, not yet run. So the round is still a whole
-  routing of the block, not the repair of the touched nets alone that the ECO stage aims at.
+  routing of the block, not the repair of the touched nets alone that the ECO stage aims at. A second round with
+  clock corrections ahead of the repair (`flow/eco_clock.tcl`: leaf buffers moved to their registers, a failing
+  gate copy re-hung, port registers moved to a copy of their gate nearer the mean; `FLOW_ECO_ROUNDS=2`, not the
+  default) printed its corrections on r19e (setup -14.5 ps at its estimate, hold to be repaired) but stopped nine
+  times on its own faults before repair ended, and its tenth attempt was cut off: not routed, no sign-off figure
+  (runs/r19f_eco_clock_round.rst).
 - Clock tree: 3 port registers outside the window in signoff (r17e: 93), but clock slew at TT of 120.2 ps on 26
   pins (r17e: 76.9 ps on 21), at the coefficient path's staging registers, whose gate copy's leaf buffer stands 40 um
   from them; register arrivals 250.0 to 466.9 ps at SS (r17e: 308.0 to 510.2).
@@ -183,6 +188,9 @@ placement (synthesis, floorplan, scan stitching, timing- and routability-driven 
 checks on the placed database added about 3 minutes (supply 3 s, flow checks 59 s, `signoff --early` 125 s and the
 bad inputs 193 s, side by side). No check was weakened to save time; the flow through global placement remains the
 part that sets CI's time.
+
+CI also passed in 36 min 26 s on a clean clone of commit `13d4c08`, run beside the clean-checkout `make signoff`
+of the same flow (synthesis to the tree, 8 threads), so on a shared machine; that time is not CI's own.
 
 | Target | What it does |
 |---|---|
