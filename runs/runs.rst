@@ -274,6 +274,17 @@ count (buffers and ties included) and the placed instance count (taps and repair
      - not run
      - not routed
      - 312.4 x 156.3
+   * - r20
+     - ``98fd35a``
+     - ``make signoff`` from a clean clone of ``9dbc6eb`` at 8 threads: equal to r19 through global routing and the router's first pass; still routing when recorded
+     - 123,414
+     - 57.6% of the core after the tree
+     - -28.4 after the tree, -52.2 at global routing
+     - -0.09 after the tree, -0.44 at global routing
+     - +1.2 after the tree, -6.1 at global routing
+     - 0 at global routing
+     - 31,068 after the first pass (57.8 min, 8 threads, 42.5 GB)
+     - 312.4 x 156.3
 
 Hold figures before the tree are those of the SRAM inputs, which the clock tree stage repairs. Runs r01 and r02 were made with the flow
 scripts of commit ``da30cc8`` in their working state of the time; r03 with that commit's scripts.
