@@ -73,7 +73,12 @@ layer, as r19's first pass at 14 threads, so the router's result did not follow 
     (the other rows equal r19's, runs/r19_scan_branches_local_gates.rst)
     [INFO DRT-0267] cpu time = 07:16:26, elapsed time = 00:57:46, memory = 40440.94 (MB), peak = 42493.26 (MB)
 
-Memory: 42.5 GB peak in the first pass at 8 threads, against 47.9 GB at 14 on r19. The memory therefore does not
+The second pass ended at 18:33 UTC, again with r19's count::
+
+    [INFO DRT-0199]   Number of violations = 3118.
+    [INFO DRT-0267] cpu time = 08:34:17, elapsed time = 01:07:46, memory = 41267.99 (MB), peak = 44731.62 (MB)
+
+Memory: 42.5 GB peak in the first pass and 44.7 GB in the second at 8 threads, against 47.9 GB at 14 on r19. The memory therefore does not
 scale with the threads as the record of r19f supposed (7.5 GB and 2.8 GB a thread would give 30 GB at 8): most of it
 is the block's own, and fewer threads do not bring detailed routing under the 40 GB aim.
 
@@ -81,8 +86,8 @@ Time: this machine is slower a core than the one that ran r19. The tree stage to
 against 13.3 at 4, global routing 51.4 at 8 against 22.5 at 14, and the router's first pass used 7 h 16 min of
 processor time against about 3 h 51 min (16.5 minutes at 14 threads) on r19: twice the processor time for the same
 work. At this pace, detailed routing, the ECO round (which routes every net again) and the whole sign-off run do
-not fit in the session that started the run; the run was still in detailed routing when this record was written
-(17:40 UTC, 3 h 25 min after the start), so it gives no verdict.
+not fit in the session that started the run; the run was in the router's third pass when this record was last
+written (18:40 UTC, 4 h 25 min after the start), so it gives no verdict.
 
 What it settles
 ---------------
@@ -91,7 +96,7 @@ What it settles
   global routing and the first router pass, and rebuilds r19's figures exactly.
 - Up to the router's first pass it took 2 h 43 min on this machine at 8 threads (r18 and r19: about 1 h 10 min
   for the same stages, partly at 14 threads).
-- Detailed routing needs more than 40 GB at 8 threads as at 14.
+- Detailed routing needs more than 40 GB at 8 threads as at 14 (44.7 GB in the second pass).
 
 Not settled: the verdict of the one-command run, its whole wall time, and the 5 h 30 min aim, which this machine
 will not meet at 8 threads unless the router's passes after the first are much shorter than on r19 at 14 threads

@@ -283,7 +283,7 @@ count (buffers and ties included) and the placed instance count (taps and repair
      - -0.09 after the tree, -0.44 at global routing
      - +1.2 after the tree, -6.1 at global routing
      - 0 at global routing
-     - 31,068 after the first pass (57.8 min, 8 threads, 42.5 GB)
+     - 31,068 and 3,118 after the first two passes (2 h 6 min, 8 threads, peak 44.7 GB)
      - 312.4 x 156.3
 
 Hold figures before the tree are those of the SRAM inputs, which the clock tree stage repairs. Runs r01 and r02 were made with the flow

@@ -138,8 +138,8 @@ Open (every sign-off miss stands in `signoff/pending` with its figure):
   pins (r17e: 76.9 ps on 21), at the coefficient path's staging registers, whose gate copy's leaf buffer stands 40 um
   from them; register arrivals 250.0 to 466.9 ps at SS (r17e: 308.0 to 510.2).
 - Detailed routing: met (no violation after eight passes, 1 h 6 min on 14 threads), but at 47.9 GB, over the 40 GB
-  aim, with the machine's swap in use. At 8 threads (r20) the first pass peaked at 42.5 GB, still over the aim, so
-  fewer threads alone do not meet it. M2 holds 58% of the first pass's violations.
+  aim, with the machine's swap in use. At 8 threads (r20) the first two passes peaked at 42.5 and 44.7 GB, still
+  over the aim, so fewer threads alone do not meet it. M2 holds 58% of the first pass's violations.
 - Electrical: 25 pins over the slew limit at SS after the ECO round (offset tracker scan enable pins, worst
   0.327 ns against 0.32) and 5 at FF (0.3208 ns).
 - Views read-back: the timing models' clock-to-output at the port registers reads up to 11.7 ps (SS) and 5.3 ps
@@ -152,10 +152,10 @@ Open (every sign-off miss stands in `signoff/pending` with its figure):
   lanes would come nearest 50,000 cells but miss the throughput goal, so the lane count stays at four.
 - `make signoff` has not yet run to its end as one command from a clean checkout. Run r20 (a fresh clone of
   `9dbc6eb`, `make signoff`, the flow's pinned 8 threads) rebuilt r19's figures exactly through global routing and
-  the router's first pass (setup -52.2 ps and hold -6.1 ps at global routing; 31,068 first-pass violations), but on
-  this machine, which spends twice the processor time of r19's for the same work, it needed 2 h 43 min up to the
-  end of that first pass and was still routing when the session's results were written: no verdict, no whole wall
-  time (runs/r20_clean_checkout_signoff.rst). r18 and r19, partly at 14 threads on a faster machine, took about 30
+  the router's first two passes (setup -52.2 ps and hold -6.1 ps at global routing; 31,068 and 3,118 violations),
+  but on this machine, which spends twice the processor time of r19's for the same work, it needed 4 h 18 min up
+  to the end of the second pass and was still routing when the session's results were written: no verdict, no
+  whole wall time (runs/r20_clean_checkout_signoff.rst). r18 and r19, partly at 14 threads on a faster machine, took about 30
   minutes from synthesis to the tree, 22 for global routing, 66 for detailed routing, 80 for the ECO round, 8 for
   the final stage and 35 for the whole sign-off run: about 4 h 10 min.
 
