@@ -285,6 +285,17 @@ count (buffers and ties included) and the placed instance count (taps and repair
      - 0 at global routing
      - 31,068 and 3,118 after the first two passes (2 h 6 min, 8 threads, peak 44.7 GB)
      - 312.4 x 156.3
+   * - r21
+     - ``98fd35a``
+     - the flow of ``705837f`` by its stage targets to detailed routing at 14 threads, on a new machine: equal to r19 at every stage read; the router's memory read as it grows (runs/r21_route_memory_batches.rst)
+     - 123,414
+     - 57.6% of the core after the tree
+     - -28.4 after the tree, -52.2 at global routing
+     - -0.09 after the tree, -0.44 at global routing
+     - +1.2 after the tree, -6.1 at global routing
+     - 0 at global routing
+     - 31,068, 3,118 and 1,870 after the first three passes (40.7, 63.0 and 41.5 min at 14 threads, peak 46.1 GB)
+     - 312.4 x 156.3
 
 Hold figures before the tree are those of the SRAM inputs, which the clock tree stage repairs. Runs r01 and r02 were made with the flow
 scripts of commit ``da30cc8`` in their working state of the time; r03 with that commit's scripts.

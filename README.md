@@ -15,8 +15,10 @@ M5 magenta, M6 teal and M7 red, drawn in that order, with the SRAM outlines in b
 two estimate buffers stacked at the east end. M6 carries most horizontal wiring over the macros and over the lanes
 in the north half.
 
-The design is **not signed off**. Its latest run is r19 (RTL of `98fd35a`; placement from the flow of `88dd682`,
-unchanged since; tree, routing and final stage from the flow of `26ef91b`; runs/r19_scan_branches_local_gates.rst).
+The design is **not signed off**. Its figures come from run r19 (RTL of `98fd35a`; placement from the flow of
+`88dd682`, unchanged since; tree, routing and final stage from the flow of `26ef91b`;
+runs/r19_scan_branches_local_gates.rst), which runs r20 and r21 rebuilt from clean folders with equal figures up to
+the router's passes.
 Its tree gives every scan input that needs hold repair a buffer of its own, so that hold buffers no longer sit on
 the net that a flip-flop's next stage shares, balances the leaf buffers of the port registers, and hangs clock
 gates only on tree nets within 40 um (runs/r18_tree_at_global_routing.rst judged each change on global routes).
@@ -139,7 +141,12 @@ Open (every sign-off miss stands in `signoff/pending` with its figure):
   from them; register arrivals 250.0 to 466.9 ps at SS (r17e: 308.0 to 510.2).
 - Detailed routing: met (no violation after eight passes, 1 h 6 min on 14 threads), but at 47.9 GB, over the 40 GB
   aim, with the machine's swap in use. At 8 threads (r20) the first two passes peaked at 42.5 and 44.7 GB, still
-  over the aim, so fewer threads alone do not meet it. M2 holds 58% of the first pass's violations.
+  over the aim, so fewer threads alone do not meet it. M2 holds 58% of the first pass's violations. Run r21 read
+  the memory as it grows (runs/r21_route_memory_batches.rst): 4.4 GB before the routing passes, then 28 GB within
+  the first of the four batches in which the router writes its windows back (about 820 windows of 7 x 7 routing
+  cells a batch), and little after it. The peak follows the block's area, not the thread count, and the router
+  has no setting for its batch size; a trial with another allocator was stopped by its watchdog before it gave a
+  figure.
 - Electrical: 25 pins over the slew limit at SS after the ECO round (offset tracker scan enable pins, worst
   0.327 ns against 0.32) and 5 at FF (0.3208 ns).
 - Views read-back: the timing models' clock-to-output at the port registers reads up to 11.7 ps (SS) and 5.3 ps
@@ -157,7 +164,12 @@ Open (every sign-off miss stands in `signoff/pending` with its figure):
   to the end of the second pass and was still routing when the session's results were written: no verdict, no
   whole wall time (runs/r20_clean_checkout_signoff.rst). r18 and r19, partly at 14 threads on a faster machine, took about 30
   minutes from synthesis to the tree, 22 for global routing, 66 for detailed routing, 80 for the ECO round, 8 for
-  the final stage and 35 for the whole sign-off run: about 4 h 10 min.
+  the final stage and 35 for the whole sign-off run: about 4 h 10 min. Run r21 (the same flow by its stage targets
+  at 14 threads, on a third machine of the same kind) took 108 minutes from synthesis to the end of global routing
+  and 41 and 63 minutes for the router's first two passes, with the same figures as r19 at every stage; 14 threads
+  gain little over 8 there, and on machines of this speed `make signoff` needs well over the 5 h 30 min aim, with
+  the ECO round's routing of every net (70 minutes on r19e's faster machine) as the largest part that a repair of
+  the touched nets alone would save.
 
 Mutant survivors (signoff `mutants` on the RTL of `eafd60a`, and the same three in CI on `98fd35a`):
 
