@@ -103,4 +103,11 @@ What it settles
   8, and need swap beyond 46 GB; the flow's pinned 8 threads stay.
 
 The router's third pass ended with 1,870 violations, as on r19, in 41.5 minutes (34.0 GB at its end; the allocator
-trial ran beside it for part of that time and pushed 10 GB of the router's memory to swap).
+trial ran beside it for part of that time and pushed 10 GB of the router's memory to swap). The passes after it
+ended with 32, 6, 3, 3 and 0 violations, as on r19::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0198] Complete detail routing.
+    [INFO DRT-0267] cpu time = 32:41:31, elapsed time = 02:53:10, memory = 33440.24 (MB), peak = 46051.38 (MB)
+
+Detailed routing took 2 h 53 min at 14 threads here (r19: 1 h 6 min on its faster machine), peak 46.1 GB.

@@ -294,7 +294,7 @@ count (buffers and ties included) and the placed instance count (taps and repair
      - -0.09 after the tree, -0.44 at global routing
      - +1.2 after the tree, -6.1 at global routing
      - 0 at global routing
-     - 31,068, 3,118 and 1,870 after the first three passes (40.7, 63.0 and 41.5 min at 14 threads, peak 46.1 GB)
+     - 0 after 8 passes (31,068, 3,118, 1,870, 32, 6, 3, 3, 0) in 2 h 53 min at 14 threads, peak 46.1 GB
      - 312.4 x 156.3
 
 Hold figures before the tree are those of the SRAM inputs, which the clock tree stage repairs. Runs r01 and r02 were made with the flow

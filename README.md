@@ -166,7 +166,8 @@ Open (every sign-off miss stands in `signoff/pending` with its figure):
   minutes from synthesis to the tree, 22 for global routing, 66 for detailed routing, 80 for the ECO round, 8 for
   the final stage and 35 for the whole sign-off run: about 4 h 10 min. Run r21 (the same flow by its stage targets
   at 14 threads, on a third machine of the same kind) took 108 minutes from synthesis to the end of global routing
-  and 41 and 63 minutes for the router's first two passes, with the same figures as r19 at every stage; 14 threads
+  and 2 h 53 min for detailed routing (41 and 63 minutes for its first two passes; no violation after eight, peak
+  46.1 GB), with the same figures as r19 at every stage; 14 threads
   gain little over 8 there, and on machines of this speed `make signoff` needs well over the 5 h 30 min aim, with
   the ECO round's routing of every net (70 minutes on r19e's faster machine) as the largest part that a repair of
   the touched nets alone would save.
