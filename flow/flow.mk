@@ -243,6 +243,9 @@ flow_tests:
 	python3 $(FLOW_ROOT)/flow/spef_drop.py $(FLOW_CASES)/spef_small.spef $(FLOW_CASES)/spef_drop_present.txt \
 	  $(FLOW_TESTS)/spef_kept.spef
 	test "$$(grep -c '^\*D_NET' $(FLOW_TESTS)/spef_kept.spef)" = 1
+	python3 $(FLOW_ROOT)/flow/spef_drop.py $(FLOW_CASES)/spef_small.spef $(FLOW_CASES)/spef_drop_unwired.txt \
+	  $(FLOW_TESTS)/spef_unwired.spef | grep -q "1 named nets without extracted wires"
+	test "$$(grep -c '^\*D_NET' $(FLOW_TESTS)/spef_unwired.spef)" = 1
 	$(FLOW_EXPECT) floorplan_report "no floorplan report" $(FLOW_TESTS)/floorplan_report.log \
 	  $(FLOW_PYTHON) $(FLOW_ROOT)/scripts/flow/floorplan_check.py $(FLOW_CHECK_DB) $(FLOW_ROOT)/flow/config.mk \
 	  $(FLOW_TESTS)/missing.json

@@ -111,3 +111,26 @@ ended with 32, 6, 3, 3 and 0 violations, as on r19::
     [INFO DRT-0267] cpu time = 32:41:31, elapsed time = 02:53:10, memory = 33440.24 (MB), peak = 46051.38 (MB)
 
 Detailed routing took 2 h 53 min at 14 threads here (r19: 1 h 6 min on its faster machine), peak 46.1 GB.
+
+ECO round with clock corrections on r21's routed database
+---------------------------------------------------------
+
+On ``5_route`` of this run, the ECO stage ran as one round with the settings that run r19f had tried as a second
+round: clock corrections (``flow/eco_clock.tcl``), a 5% margin below the slew and capacitance limits, and routing of
+the touched nets with their row neighbours::
+
+    make eco FLOW_THREADS=14 FLOW_ECO_CLOCK=1 FLOW_ECO_SLEW_MARGIN=5 FLOW_ECO_REROUTE=touched
+
+Its input read as r19's did (``checks/eco_timing.txt``: setup -32.8 ps at SS, hold -14.1 ps at FF). The corrections,
+at the stage's reading of the extracted input: 27 leaf buffers moved (among them the coefficient path's, from
+x = 191.9 um east of window SRAM 2 to 168 to 176 um, one of whose clock pins read 123.1 ps of slew at SS), 5 clock
+gate copies re-hung and 5 kept (the estimate output's rotation gate ``part4`` from 360.4 to 314.8 ps, as in r19f),
+and 5 port registers moved towards the mean of 353.4 ps (``staging0[68]`` 419.6 to 352.4 ps, ``staging1[1]`` 445.4 to
+386.7 ps, lane 0's ``stage5_products[32]`` 403.9 to 353.7 ps).
+
+The round then stopped in ``flow/spef_drop.py``, before its repairs: two of the tree nets onto which gates were
+re-hung (``clknet_leaf_7_clk_core``, ``clknet_leaf_60_clk_core``) stand in the extracted SPEF's name map without a
+D_NET section, since they carry no extracted wire, and the script took them for names that the SPEF lacks. Such a
+net has nothing to drop; the script now counts it apart and fails only on a name that the SPEF does not hold at
+all (its flow test keeps the failing case and adds a net without wires). The round was started again with that
+fix; it had not reached detailed routing when this record was written, so it gives no figure here.
