@@ -133,4 +133,13 @@ re-hung (``clknet_leaf_7_clk_core``, ``clknet_leaf_60_clk_core``) stand in the e
 D_NET section, since they carry no extracted wire, and the script took them for names that the SPEF lacks. Such a
 net has nothing to drop; the script now counts it apart and fails only on a name that the SPEF does not hold at
 all (its flow test keeps the failing case and adds a net without wires). The round was started again with that
-fix; it had not reached detailed routing when this record was written, so it gives no figure here.
+fix: ``spef_drop: 58 nets left out, 2 named nets without extracted wires``, the same corrections, and then a stop at
+the estimate from global routes that follows them::
+
+    [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+    Error: eco.tcl, 129 EST-0005
+
+The corrections now legalize the moved leaf buffers with every other cell locked (r19f's ninth fault), and after
+that placement the resizer finds no global routes to estimate from. Not yet mended: the next attempt needs the
+global routes kept across that placement, or the moved buffers legalized by hand onto free sites. The round gives
+no timing, routing or sign-off figure; r19e's figures stand.

@@ -137,8 +137,9 @@ Open (every sign-off miss stands in `signoff/pending` with its figure):
   times on its own faults before repair ended, and its tenth attempt was cut off: not routed, no sign-off figure
   (runs/r19f_eco_clock_round.rst). On run r21's routed database the same settings as a first round printed their
   corrections (27 leaf buffers, 5 gate copies, 5 port registers) and stopped once more, in `flow/spef_drop.py`, on two
-  re-hung tree nets without extracted wires, which the script now accepts (`2e0c6ba`); the round started again
-  had no result when this README was last written (runs/r21_route_memory_batches.rst).
+  re-hung tree nets without extracted wires, which the script now accepts (`2e0c6ba`); started again, it stopped
+  at the estimate after the corrections (EST-0005, no global routes after the moved buffers' legalization), not yet
+  mended (runs/r21_route_memory_batches.rst).
 - Clock tree: 3 port registers outside the window in signoff (r17e: 93), but clock slew at TT of 120.2 ps on 26
   pins (r17e: 76.9 ps on 21), at the coefficient path's staging registers, whose gate copy's leaf buffer stands 40 um
   from them; register arrivals 250.0 to 466.9 ps at SS (r17e: 308.0 to 510.2).
