@@ -42,12 +42,14 @@ proc extract {} {
   write_spef $spef
   file delete $::env(DESIGN_NAME).totCap
 }
+# A path may hold @CORNER@, for a file of each corner
 proc read_extracted {path} {
-  if {![file exists $path]} {
-    error "eco: no parasitics $path"
-  }
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $path
+    set file [string map [list @CORNER@ $corner] $path]
+    if {![file exists $file]} {
+      error "eco: no parasitics $file"
+    }
+    read_spef -corner $corner $file
   }
   set ::clock_tree_built 1
   source $::env(HANOI_FLOW_SDC)
@@ -105,6 +107,14 @@ proc net_pins {} {
 # +0.6 ps of setup, and its new hold buffers, judged without their wires, left -37.2 ps after routing.
 remove_fillers
 global_route -start_incremental
+# Load the global routes from the database's guides now, before any change
+# The global router loads them at its first query, and only while every net of more than one pin has guides. In
+# run r21's round the first query was the estimate after the clock corrections, by then some changed net had none,
+# and the round stopped with EST-0005 ("Run global_route before estimating parasitics"); with the routes queried
+# here first, the same corrections on the same database reached that estimate and passed it.
+if {![grt::have_routes]} {
+  error "eco: no global routes in the guides of $::env(ECO_INPUT).odb"
+}
 
 # Record cells and pins before repair
 set cells {}
@@ -118,7 +128,6 @@ set pins_before [net_pins]
 # They come before the estimates: the estimator tracks every change made after it, and the next repair stopped with
 # EST-0104 ("inconsistent parasitics state") when the corrections followed it. The rules time the block on the
 # extracted parasitics alone; the changed nets are then estimated, below, from their global routes.
-set input_spef $::env(ECO_INPUT_SPEF)
 if {$::env(ECO_CLOCK)} {
   read_extracted $::env(ECO_INPUT_SPEF)
   report_slack before
@@ -126,10 +135,30 @@ if {$::env(ECO_CLOCK)} {
   source [file join [file dirname [info script]] eco_clock.tcl]
   step_done clock
 }
-estimate_parasitics -global_routing
-read_extracted $input_spef
-if {$input_spef ne $::env(ECO_INPUT_SPEF)} {
-  file delete $input_spef
+# Reading a SPEF replaces all the parasitics of its corner, so the nets that the corrections changed are put into
+# the input's SPEF with their estimates from the estimator's SPEF of each corner (flow/spef_drop.py). Run r21's round,
+# which read the input's SPEF without those nets, timed them with no wire and read setup -114.9 ps after the
+# corrections; its repair worked on that figure.
+if {$::env(ECO_CLOCK) && $clock_changes > 0} {
+  set estimate_spef $::env(OBJECTS_DIR)/$::env(ECO_OUTPUT)_estimate.spef
+  estimate_parasitics -global_routing -spef_file $estimate_spef
+  set input_spef $::env(OBJECTS_DIR)/$::env(ECO_OUTPUT)_input_@CORNER@.spef
+  foreach corner $::env(CORNERS) {
+    set corner_estimate [file rootname $estimate_spef]_$corner.spef
+    if {![file exists $corner_estimate]} {
+      error "eco: the estimator wrote no $corner_estimate"
+    }
+    puts [exec python3 [file join [file dirname [info script]] spef_drop.py] $::env(ECO_INPUT_SPEF) \
+      $clock_names_file [string map [list @CORNER@ $corner] $input_spef] $corner_estimate]
+    file delete $corner_estimate
+  }
+  read_extracted $input_spef
+  foreach corner $::env(CORNERS) {
+    file delete [string map [list @CORNER@ $corner] $input_spef]
+  }
+} else {
+  estimate_parasitics -global_routing
+  read_extracted $::env(ECO_INPUT_SPEF)
 }
 if {!$::env(ECO_CLOCK)} {
   report_slack before

@@ -413,20 +413,18 @@ foreach inst [$block getInsts] {
 puts $report [format "round %d clock_changes %d" $round $clock_changes]
 flush $report
 
-# eco.tcl then estimates every net from its global route and reads the input's parasitics again without the changed
-# nets (flow/spef_drop.py), which keep their estimates until the round routes them. Those estimates come from the
-# nets' old global routes, which miss a re-hung pin (EST-0026) and reach a moved buffer's old place: routing the
-# changed nets globally here first (global_route -end_incremental, then -start_incremental) left the router's
-# incremental state without the routes of other nets, and the next repair stopped with RSZ-0074 on a signal net
-# ("found route to 1 pins, expected 5").
+# eco.tcl then estimates every net from its global route and reads the input's parasitics again with the changed
+# nets' estimates in place of their extracted wires (flow/spef_drop.py), until the round routes them. Those estimates
+# come from the nets' old global routes, which miss a re-hung pin (EST-0026) and reach a moved buffer's old place:
+# routing the changed nets globally here first (global_route -end_incremental, then -start_incremental) left the
+# router's incremental state without the routes of other nets, and the next repair stopped with RSZ-0074 on a signal
+# net ("found route to 1 pins, expected 5"); run r21's probe session, with the routes loaded before the changes,
+# stopped the same way ("found route to 2 pins").
 if {$clock_changes > 0} {
-  set names_file $::env(OBJECTS_DIR)/$::env(ECO_OUTPUT)_clock_nets.txt
-  set stream [open $names_file w]
+  set clock_names_file $::env(OBJECTS_DIR)/$::env(ECO_OUTPUT)_clock_nets.txt
+  set stream [open $clock_names_file w]
   foreach name [lsort -unique $clock_edited] {
     puts $stream [string map {\\ ""} $name]
   }
   close $stream
-  set input_spef $::env(OBJECTS_DIR)/$::env(ECO_OUTPUT)_input_kept.spef
-  puts [exec python3 [file join [file dirname [info script]] spef_drop.py] $::env(ECO_INPUT_SPEF) $names_file \
-    $input_spef]
 }

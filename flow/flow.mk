@@ -246,6 +246,19 @@ flow_tests:
 	python3 $(FLOW_ROOT)/flow/spef_drop.py $(FLOW_CASES)/spef_small.spef $(FLOW_CASES)/spef_drop_unwired.txt \
 	  $(FLOW_TESTS)/spef_unwired.spef | grep -q "1 named nets without extracted wires"
 	test "$$(grep -c '^\*D_NET' $(FLOW_TESTS)/spef_unwired.spef)" = 1
+	$(FLOW_EXPECT) spef_estimate_lacking "spef_drop: nets not in $(FLOW_CASES)/spef_estimate.spef: net_d" \
+	  $(FLOW_TESTS)/spef_estimate_lacking.log \
+	  python3 $(FLOW_ROOT)/flow/spef_drop.py $(FLOW_CASES)/spef_small.spef $(FLOW_CASES)/spef_drop_unwired.txt \
+	  $(FLOW_TESTS)/spef_estimate_lacking.spef $(FLOW_CASES)/spef_estimate.spef
+	$(FLOW_EXPECT) spef_estimate_unparsed "spef_drop: unparsed line" $(FLOW_TESTS)/spef_estimate_unparsed.log \
+	  python3 $(FLOW_ROOT)/flow/spef_drop.py $(FLOW_CASES)/spef_small.spef $(FLOW_CASES)/spef_drop_present.txt \
+	  $(FLOW_TESTS)/spef_estimate_unparsed.spef $(FLOW_CASES)/spef_estimate_unparsed.spef
+	python3 $(FLOW_ROOT)/flow/spef_drop.py $(FLOW_CASES)/spef_small.spef $(FLOW_CASES)/spef_drop_present.txt \
+	  $(FLOW_TESTS)/spef_merged.spef $(FLOW_CASES)/spef_estimate.spef | grep -q "1 estimated nets put in"
+	test "$$(grep -c '^\*D_NET' $(FLOW_TESTS)/spef_merged.spef)" = 2
+	grep -qx '\*D_NET net_a 0.4' $(FLOW_TESTS)/spef_merged.spef
+	grep -qx '1 u1:Y net_a:1 0.03' $(FLOW_TESTS)/spef_merged.spef
+	grep -qx '2 u2:A 0.1' $(FLOW_TESTS)/spef_merged.spef
 	$(FLOW_EXPECT) floorplan_report "no floorplan report" $(FLOW_TESTS)/floorplan_report.log \
 	  $(FLOW_PYTHON) $(FLOW_ROOT)/scripts/flow/floorplan_check.py $(FLOW_CHECK_DB) $(FLOW_ROOT)/flow/config.mk \
 	  $(FLOW_TESTS)/missing.json
