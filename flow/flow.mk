@@ -246,10 +246,13 @@ flow_tests:
 	python3 $(FLOW_ROOT)/flow/spef_drop.py $(FLOW_CASES)/spef_small.spef $(FLOW_CASES)/spef_drop_unwired.txt \
 	  $(FLOW_TESTS)/spef_unwired.spef | grep -q "1 named nets without extracted wires"
 	test "$$(grep -c '^\*D_NET' $(FLOW_TESTS)/spef_unwired.spef)" = 1
-	$(FLOW_EXPECT) spef_estimate_lacking "spef_drop: nets not in $(FLOW_CASES)/spef_estimate.spef: net_d" \
+	$(FLOW_EXPECT) spef_estimate_lacking "spef_drop: nets not in $(FLOW_CASES)/spef_estimate.spef: net_b" \
 	  $(FLOW_TESTS)/spef_estimate_lacking.log \
-	  python3 $(FLOW_ROOT)/flow/spef_drop.py $(FLOW_CASES)/spef_small.spef $(FLOW_CASES)/spef_drop_unwired.txt \
+	  python3 $(FLOW_ROOT)/flow/spef_drop.py $(FLOW_CASES)/spef_small.spef $(FLOW_CASES)/spef_drop_wired.txt \
 	  $(FLOW_TESTS)/spef_estimate_lacking.spef $(FLOW_CASES)/spef_estimate.spef
+	python3 $(FLOW_ROOT)/flow/spef_drop.py $(FLOW_CASES)/spef_small.spef $(FLOW_CASES)/spef_drop_unwired.txt \
+	  $(FLOW_TESTS)/spef_estimate_unwired.spef $(FLOW_CASES)/spef_estimate.spef \
+	  | grep -q "1 estimated nets put in, 1 named nets without wires or estimate"
 	$(FLOW_EXPECT) spef_estimate_unparsed "spef_drop: unparsed line" $(FLOW_TESTS)/spef_estimate_unparsed.log \
 	  python3 $(FLOW_ROOT)/flow/spef_drop.py $(FLOW_CASES)/spef_small.spef $(FLOW_CASES)/spef_drop_present.txt \
 	  $(FLOW_TESTS)/spef_estimate_unparsed.spef $(FLOW_CASES)/spef_estimate_unparsed.spef

@@ -15,7 +15,9 @@ D_NET section is copied from it into the output, its capacitances and resistance
 Reading a SPEF replaces every parasitic that the timer held for that corner, also the estimates of nets that the
 file lacks: on run r21's ECO round the changed clock nets were timed with no wire at all (a leaf net of ten loads
 read 4.4 fF of pin capacitance and no wire delay), and setup read -114.9 ps against -32.8 ps before the changes.
-A named net that ESTIMATE lacks is an error.
+A named net that ESTIMATE lacks is an error, unless the SPEF holds it without wires as well: on run r21's round
+the two tree nets above had been leaf buffers without loads, with no wire and no global route, so the estimator had
+nothing to give for the gate copies hung on them, and they are timed without wire until the round routes them.
 """
 import re
 import sys
@@ -110,9 +112,6 @@ def main(source, names_file, target, estimate=None):
     if estimate:
         (source_cap, source_res), (estimate_cap, estimate_res) = units(source), units(estimate)
         added = estimated_sections(estimate, plain_names, estimate_cap / source_cap, estimate_res / source_res)
-        lacking = plain_names - set(added)
-        if lacking:
-            sys.exit("spef_drop: nets not in %s: %s" % (estimate, " ".join(sorted(lacking)[:10])))
     mapped = set()
     dropped = set()
     with open(source) as spef, open(target, "w") as out:
@@ -146,9 +145,14 @@ def main(source, names_file, target, estimate=None):
     missing = plain_names - {plain(n) for n in known}
     if missing:
         sys.exit("spef_drop: nets not in %s: %s" % (source, " ".join(sorted(missing)[:10])))
-    unwired = mapped - dropped
-    print("spef_drop: %d nets left out, %d named nets without extracted wires, %d estimated nets put in" %
-          (len(dropped), len(unwired), len(added)))
+    unwired = {plain(n) for n in mapped - dropped}
+    lacking = set()
+    if estimate:
+        lacking = plain_names - set(added)
+        if lacking - unwired:
+            sys.exit("spef_drop: nets not in %s: %s" % (estimate, " ".join(sorted(lacking - unwired)[:10])))
+    print("spef_drop: %d nets left out, %d named nets without extracted wires, %d estimated nets put in, "
+          "%d named nets without wires or estimate" % (len(dropped), len(unwired), len(added), len(lacking)))
 
 
 if __name__ == "__main__":
