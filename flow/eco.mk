@@ -3,7 +3,8 @@
 # Repair rounds on the routed database, each in its own session
 # Settings given as a list hold one word for each round.
 # One round is the default. The second round, with the clock corrections of flow/eco_clock.tcl, is chosen by
-# FLOW_ECO_ROUNDS=2; it has not yet run to its end (run record r19f).
+# FLOW_ECO_ROUNDS=2; it has not yet run to its end (run records r19f, and r22, where the same settings ran as a first
+# round and stopped in detailed routing).
 FLOW_ECO_ROUNDS ?= 1
 FLOW_ECO_SETUP_MOVES ?= unbuffer,vt_swap,sizeup,swap,buffer
 FLOW_ECO_HOLD ?= 1

@@ -143,3 +143,6 @@ The corrections now legalize the moved leaf buffers with every other cell locked
 that placement the resizer finds no global routes to estimate from. Not yet mended: the next attempt needs the
 global routes kept across that placement, or the moved buffers legalized by hand onto free sites. The round gives
 no timing, routing or sign-off figure; r19e's figures stand.
+
+(Run r22's probe found the cause elsewhere: not the legalization, but the gate re-hang onto two leaf buffers without
+loads, whose nets had no guides, before the global router's first query; runs/r22_eco_clock_round.rst.)

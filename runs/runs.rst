@@ -296,6 +296,17 @@ count (buffers and ties included) and the placed instance count (taps and repair
      - 0 at global routing
      - 0 after 8 passes (31,068, 3,118, 1,870, 32, 6, 3, 3, 0) in 2 h 53 min at 14 threads, peak 46.1 GB
      - 312.4 x 156.3
+   * - r22
+     - ``98fd35a``
+     - ECO round with clock corrections on r21's routed database (flow of ``ba0bf20``): repaired on estimates, stopped in detailed routing's third pass with DRT-1231 (runs/r22_eco_clock_round.rst)
+     - 123,414
+     - 693 cells added, 220 changed, 37 clock corrections
+     - -25.2 after the corrections, +10.5 after repair (estimate)
+     - -0.15 after the corrections, 0.0 after repair (estimate)
+     - -74.0 after repair at FF, one endpoint (estimate)
+     - not read
+     - 19,455 and 1,904 after two passes of 11,387 touched nets (42.7 and 49.6 min, 14 threads, peak 47.8 GB); stopped
+     - 312.4 x 156.3
 
 Hold figures before the tree are those of the SRAM inputs, which the clock tree stage repairs. Runs r01 and r02 were made with the flow
 scripts of commit ``da30cc8`` in their working state of the time; r03 with that commit's scripts.

@@ -18,7 +18,8 @@ in the north half.
 The design is **not signed off**. Its figures come from run r19 (RTL of `98fd35a`; placement from the flow of
 `88dd682`, unchanged since; tree, routing and final stage from the flow of `26ef91b`;
 runs/r19_scan_branches_local_gates.rst), which runs r20 and r21 rebuilt from clean folders with equal figures up to
-the router's passes.
+the router's passes. Run r22 (the ECO round with clock corrections on r21, flow of `ba0bf20`) mended two faults of
+that round but stopped in detailed routing, so it changes no figure of the table below.
 Its tree gives every scan input that needs hold repair a buffer of its own, so that hold buffers no longer sit on
 the net that a flip-flop's next stage shares, balances the leaf buffers of the port registers, and hangs clock
 gates only on tree nets within 40 um (runs/r18_tree_at_global_routing.rst judged each change on global routes).
@@ -138,8 +139,16 @@ Open (every sign-off miss stands in `signoff/pending` with its figure):
   (runs/r19f_eco_clock_round.rst). On run r21's routed database the same settings as a first round printed their
   corrections (27 leaf buffers, 5 gate copies, 5 port registers) and stopped once more, in `flow/spef_drop.py`, on two
   re-hung tree nets without extracted wires, which the script now accepts (`2e0c6ba`); started again, it stopped
-  at the estimate after the corrections (EST-0005, no global routes after the moved buffers' legalization), not yet
-  mended (runs/r21_route_memory_batches.rst).
+  at the estimate after the corrections (EST-0005; runs/r21_route_memory_batches.rst). Run r22
+  (runs/r22_eco_clock_round.rst) found and mended two faults: the global router had not loaded its routes before
+  two gate copies were hung on leaf buffers without loads (`49b8891`), and the changed nets had been timed with no
+  wire at all, since reading the input's SPEF dropped their estimates (setup read -114.9 ps; r19f's -14.5 ps rests on
+  the same reading and is void). With the changed nets' estimates merged into the SPEF (`ba0bf20`), the corrections
+  took setup at SS from -32.8 to -25.2 ps and repair reached +10.5 ps on the estimate, with one hold endpoint left
+  (lane 0's `stage6_accumulators[95]/SI`, -74.0 ps at FF on the estimate). Routing its 11,387 touched nets took as
+  long and as much memory as routing every net (42.7 and 49.6 minutes for two passes, 47.8 GB) and stopped in the
+  third pass with DRT-1231 at the same scan input as r19's; the stage's retry starts the router over, about two
+  more hours on this machine, and was stopped by hand. No routed result; r19e's figures stand.
 - Clock tree: 3 port registers outside the window in signoff (r17e: 93), but clock slew at TT of 120.2 ps on 26
   pins (r17e: 76.9 ps on 21), at the coefficient path's staging registers, whose gate copy's leaf buffer stands 40 um
   from them; register arrivals 250.0 to 466.9 ps at SS (r17e: 308.0 to 510.2).
