@@ -128,8 +128,16 @@ What it settles, and what is open
   the false -114.9 ps, and r19f's -14.5 ps is void.
 - Routing the touched nets and their row neighbours took as long and as much memory as routing every net (r21: 40.7
   and 63.0 minutes for the first two passes of every net; here 42.7 and 49.6 for the touched ones, 47.8 GB), so on
-  this machine it saves no time, and the router's third pass still stops at the same scan input. The pin's cell is
-  read next with the round's placement saved before routing: whether a new cell in the row above or below blocks
-  its access, which the row-neighbour rule does not cover.
+  this machine it saves no time, and the router's third pass still stops at the same scan input.
+- Why that pin: a probe session repeated the round up to its routing at 8 threads (its report gave the same 37
+  corrections, 693 added and 220 changed cells, and the same timing figures) and
+  read the cell of ``stage8_products[67]`` (at x = 259.9 um, y = 103.7 um): no new or changed cell lies within
+  3 um of it in its row or the rows beside it, and none of its nets (``SI`` on a 10-pin net, ``D``, ``QN``, ``SE``,
+  ``CLK``) was touched; all kept their wires. The router's pin access covered every cell (``#scanned instances =
+  144277``, ``#stdCellPinNoAp = 0``), as in r21's full routing. So the stop is not a row neighbour's doing, and no
+  rule of neighbours prevents it: it came in the third pass, at a cell whose nets all kept their wires, and at the
+  same pin as r19's round; how the router loses that pin's access point there is not known.
+  Each retry costs a whole routing. The next attempt routes every net again, as r19e's round did
+  (``FLOW_ECO_REROUTE=all``), which on this machine costs no more than the touched nets did.
 - The one hold endpoint that repair left (lane 0's ``stage6_accumulators[95]/SI``, -74.0 ps at FF on the estimate)
   would fail sign-off if routing confirmed it.

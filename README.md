@@ -147,8 +147,11 @@ Open (every sign-off miss stands in `signoff/pending` with its figure):
   took setup at SS from -32.8 to -25.2 ps and repair reached +10.5 ps on the estimate, with one hold endpoint left
   (lane 0's `stage6_accumulators[95]/SI`, -74.0 ps at FF on the estimate). Routing its 11,387 touched nets took as
   long and as much memory as routing every net (42.7 and 49.6 minutes for two passes, 47.8 GB) and stopped in the
-  third pass with DRT-1231 at the same scan input as r19's; the stage's retry starts the router over, about two
-  more hours on this machine, and was stopped by hand. No routed result; r19e's figures stand.
+  third pass with DRT-1231 at the same scan input as r19's, a cell with no touched net near it; the stage's retry
+  starts the router over, about two more hours on this machine, and was stopped by hand. No routed result; r19e's
+  figures stand. The next attempt routes every net after the corrections and repair (`make eco FLOW_ECO_CLOCK=1
+  FLOW_ECO_SLEW_MARGIN=5 FLOW_ECO_REROUTE=all`, about 25 minutes of corrections and repair and three hours of
+  routing on this machine), then reads the one hold endpoint on the extracted result.
 - Clock tree: 3 port registers outside the window in signoff (r17e: 93), but clock slew at TT of 120.2 ps on 26
   pins (r17e: 76.9 ps on 21), at the coefficient path's staging registers, whose gate copy's leaf buffer stands 40 um
   from them; register arrivals 250.0 to 466.9 ps at SS (r17e: 308.0 to 510.2).
