@@ -2,30 +2,37 @@
 
 # Repair rounds on the routed database, each in its own session
 # Settings given as a list hold one word for each round.
-# One round is the default. The second round, with the clock corrections of flow/eco_clock.tcl, is chosen by
-# FLOW_ECO_ROUNDS=2; it has not yet run to its end (run records r19f, and r22, where the same settings ran as a first
-# round and stopped in detailed routing).
+# One round is the default: the clock corrections of flow/eco_clock.tcl, repair with a 5% slew margin, the hold
+# mend, and every net routed again (run r23). Run r19e's round, which the sign-off figures of r19e come from, had no
+# clock corrections and no slew margin (FLOW_ECO_CLOCK=0 FLOW_ECO_SLEW_MARGIN=0); the corrections as a first round
+# stopped in detailed routing on r22, where only the touched nets were routed.
 FLOW_ECO_ROUNDS ?= 1
 FLOW_ECO_SETUP_MOVES ?= unbuffer,vt_swap,sizeup,swap,buffer
 FLOW_ECO_HOLD ?= 1
 # Setup margin of both repairs (ps); the hold margin is the flow's HOLD_SLACK_MARGIN
 FLOW_ECO_SETUP_MARGIN ?= 20
 # Margin below the slew and capacitance limits (percent), for each round
-FLOW_ECO_SLEW_MARGIN ?= 0 5
+FLOW_ECO_SLEW_MARGIN ?= 5 5
 # Clock corrections on the extracted timing (flow/eco_clock.tcl), for each round, and the slew at the slow corner
 # above which a leaf buffer moves to its registers (ps): sign-off's limit is 60 ps at TT, and on run r19e the flow's
 # extraction read some of the clock pins that sign-off found at 67 to 69 ps under 60
-FLOW_ECO_CLOCK ?= 0 1
+FLOW_ECO_CLOCK ?= 1 0
 FLOW_ECO_CLOCK_SLEW ?= 50
 # Surplus hold buffers off setup-critical paths first (flow/eco_unhold.tcl), keeping this much hold (ps)
 FLOW_ECO_UNHOLD ?= 1
 FLOW_ECO_UNHOLD_HOLD_MARGIN ?= 15
 FLOW_ECO_PORT_BUFFER ?= BUFx4_ASAP7_75t_R
+# Hold endpoints that the hold repair leaves get buffers in front of their load pin (flow/eco_hold_mend.tcl): this
+# cell, at most this many a pin, and only while the pin's setup slack is at least FLOW_ECO_HOLD_MEND_SETUP (ps)
+FLOW_ECO_HOLD_MEND_CELL ?= BUFx2_ASAP7_75t_R
+FLOW_ECO_HOLD_MEND_LIMIT ?= 12
+FLOW_ECO_HOLD_MEND_SETUP ?= 40
 # Nets routed again after repair, for each round: all of them (from their global routes), or only those whose pins
 # changed, with the nets of their neighbours of at most FLOW_ECO_NEIGHBOUR_PINS pins
-# The first round routes every net, as on r17e and r19e; routing the touched nets alone stopped on run r19 with
-# DRT-1231 after 36 minutes at 47.8 GB, on a pin beside a new cell.
-FLOW_ECO_REROUTE ?= all touched
+# The first round routes every net, as on r17e and r19e; routing the touched nets alone stopped on runs r19 and r22
+# with DRT-1231 in the router's third pass, at a scan input with no touched net near it, after as long and as much
+# memory (47.8 GB) as routing every net.
+FLOW_ECO_REROUTE ?= all all
 FLOW_ECO_NEIGHBOUR_PINS ?= 40
 FLOW_ECO_REPORT := $(FLOW_CHECKS)/eco_timing.txt
 
@@ -33,12 +40,14 @@ FLOW_ECO_REPORT := $(FLOW_CHECKS)/eco_timing.txt
 
 $(FLOW_STAMPS)/eco: FORCE
 	@mkdir -p $(FLOW_WORK)
-	@printf 'FLOW_ECO_ROUNDS=%s\nFLOW_ECO_SETUP_MOVES=%s\nFLOW_ECO_HOLD=%s\nFLOW_ECO_PORT_BUFFER=%s\nFLOW_ECO_REROUTE=%s\nDETAILED_ROUTE_END_ITERATION=%s\nFLOW_ECO_SETUP_MARGIN=%s\nFLOW_ECO_UNHOLD=%s\nFLOW_ECO_UNHOLD_HOLD_MARGIN=%s\nFLOW_ECO_SLEW_MARGIN=%s\nFLOW_ECO_CLOCK=%s\nFLOW_ECO_CLOCK_SLEW=%s\nFLOW_ECO_NEIGHBOUR_PINS=%s\n' \
+	@printf 'FLOW_ECO_ROUNDS=%s\nFLOW_ECO_SETUP_MOVES=%s\nFLOW_ECO_HOLD=%s\nFLOW_ECO_PORT_BUFFER=%s\nFLOW_ECO_REROUTE=%s\nDETAILED_ROUTE_END_ITERATION=%s\nFLOW_ECO_SETUP_MARGIN=%s\nFLOW_ECO_UNHOLD=%s\nFLOW_ECO_UNHOLD_HOLD_MARGIN=%s\nFLOW_ECO_SLEW_MARGIN=%s\nFLOW_ECO_CLOCK=%s\nFLOW_ECO_CLOCK_SLEW=%s\nFLOW_ECO_NEIGHBOUR_PINS=%s\nFLOW_ECO_HOLD_MEND=%s %s %s\n' \
 	  $(FLOW_ECO_ROUNDS) $(FLOW_ECO_SETUP_MOVES) $(FLOW_ECO_HOLD) $(FLOW_ECO_PORT_BUFFER) "$(FLOW_ECO_REROUTE)" \
 	  $(FLOW_ROUTE_PASSES) $(FLOW_ECO_SETUP_MARGIN) $(FLOW_ECO_UNHOLD) $(FLOW_ECO_UNHOLD_HOLD_MARGIN) \
 	  "$(FLOW_ECO_SLEW_MARGIN)" "$(FLOW_ECO_CLOCK)" $(FLOW_ECO_CLOCK_SLEW) $(FLOW_ECO_NEIGHBOUR_PINS) \
+	  $(FLOW_ECO_HOLD_MEND_CELL) $(FLOW_ECO_HOLD_MEND_LIMIT) $(FLOW_ECO_HOLD_MEND_SETUP) \
 	  > $(FLOW_WORK)/eco_settings.txt
 	@$(FLOW_STAMP) $@ $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/eco_unhold.tcl $(FLOW_ROOT)/flow/eco_extract.tcl \
+	  $(FLOW_ROOT)/flow/eco_hold_mend.tcl \
 	  $(FLOW_ROOT)/flow/eco_clock.tcl $(FLOW_ROOT)/flow/clock_procs.tcl $(FLOW_ROOT)/flow/spef_drop.py \
 	  $(FLOW_ROOT)/scripts/flow/eco_report.py $(FLOW_ROOT)/constraints/flow.sdc $(FLOW_WORK)/eco_settings.txt
 
@@ -62,6 +71,8 @@ $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/eco
 	    ECO_SLEW_MARGIN=$$(echo $(FLOW_ECO_SLEW_MARGIN) | cut -d' ' -f$$round) \
 	    ECO_CLOCK=$$(echo $(FLOW_ECO_CLOCK) | cut -d' ' -f$$round) ECO_CLOCK_SLEW=$(FLOW_ECO_CLOCK_SLEW) \
 	    ECO_NEIGHBOUR_PINS=$(FLOW_ECO_NEIGHBOUR_PINS) \
+	    ECO_HOLD_MEND_CELL=$(FLOW_ECO_HOLD_MEND_CELL) ECO_HOLD_MEND_LIMIT=$(FLOW_ECO_HOLD_MEND_LIMIT) \
+	    ECO_HOLD_MEND_SETUP=$(FLOW_ECO_HOLD_MEND_SETUP) \
 	    ECO_SETUP_MARGIN=$(FLOW_ECO_SETUP_MARGIN) ECO_UNHOLD=$(FLOW_ECO_UNHOLD) \
 	    ECO_UNHOLD_HOLD_MARGIN=$(FLOW_ECO_UNHOLD_HOLD_MARGIN) \
 	    DETAILED_ROUTE_END_ITERATION=$(FLOW_ROUTE_PASSES) \

@@ -255,6 +255,14 @@ if {$::env(ECO_HOLD)} {
   repair_timing_helper -hold
   step_done repair_hold
 }
+# Mend the hold endpoints that the repair leaves with a buffer in front of each failing load pin
+# (flow/eco_hold_mend.tcl); ECO_HOLD_MEND_LIMIT buffers at most for each pin, none when it is 0.
+if {$::env(ECO_HOLD) && $::env(ECO_HOLD_MEND_LIMIT) > 0} {
+  source [file join [file dirname [info script]] eco_hold_mend.tcl]
+  mend_hold $::env(ECO_HOLD_MEND_CELL) $::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_MEND_SETUP) \
+    $::env(ECO_HOLD_MEND_LIMIT) $report $round
+  step_done hold_mend
+}
 report_slack repaired
 
 # Legalize only the new and resized cells

@@ -205,7 +205,16 @@ step_done clock_leaves
 set clock_margin $::env(ECO_SETUP_MARGIN)
 set clock_reach [expr {40 * $clock_units}]
 set clock_wire_cost 0.4
-set tree_nets [ungated_tree_nets $block]
+# Tree nets without loads are left out. Such a leaf buffer, left by earlier re-hangs, has neither wire nor global
+# route in the routed database, so a gate copy hung on it is timed with no wire until the round routes it: in run
+# r22, lane 0's gate copies part5, part6 and part9 went onto clknet_leaf_7_clk_core and clknet_leaf_60_clk_core so,
+# and the hold repair then left one of their scan inputs at -74.0 ps at FF.
+set tree_nets {}
+foreach entry [ungated_tree_nets $block] {
+  if {[llength [[lindex $entry 0] getITerms]] > 1} {
+    lappend tree_nets $entry
+  }
+}
 set clock_gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] ne "NULL"} {

@@ -30,6 +30,9 @@ FORMS = [
     re.compile(r"^round (\d+) clock_register_kept \S+ arrival_ps -?\d+\.\d mean_ps -?\d+\.\d$"),
     re.compile(r"^round (\d+) clock_register_moved \S+ from \S+ to \S+ arrival_ps -?\d+\.\d to -?\d+\.\d "
                r"mean_ps -?\d+\.\d$"),
+    re.compile(r"^round (\d+) hold_mend \S+ hold_ps -?\d+\.\d to -?\d+\.\d setup_ps -?\d+\.\d$"),
+    re.compile(r"^round (\d+) hold_mend_left \S+ hold_ps -?\d+\.\d reason (port|setup|limit|gain)$"),
+    re.compile(r"^round (\d+) hold_mended (\d+) left (\d+)$"),
     re.compile(r"^unhold_(removed|kept) \S+ setup_ps -?\d+\.\d hold_ps -?\d+\.\d( fast_delay_ps -?\d+\.\d)?$"),
     re.compile(r"^unhold_moved \S+ from \S+ setup_ps -?\d+\.\d hold_ps -?\d+\.\d fast_delay_ps -?\d+\.\d$"),
 ]
