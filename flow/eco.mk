@@ -2,21 +2,22 @@
 
 # Repair rounds on the routed database, each in its own session
 # Settings given as a list hold one word for each round.
-# One round is the default: the clock corrections of flow/eco_clock.tcl, repair with a 5% slew margin, the hold
-# mend, and every net routed again (run r23). Run r19e's round, which the sign-off figures of r19e come from, had no
-# clock corrections and no slew margin (FLOW_ECO_CLOCK=0 FLOW_ECO_SLEW_MARGIN=0); the corrections as a first round
-# stopped in detailed routing on r22, where only the touched nets were routed.
+# One round is the default, with run r19e's settings, which the sign-off figures come from: no clock corrections and
+# no slew margin, repair, the hold mend (flow/eco_hold_mend.tcl, new since r19e and not yet run with these
+# settings; r19e ended with hold met at every corner), and every net routed again. The clock corrections of flow/eco_clock.tcl with a 5% slew margin
+# (FLOW_ECO_CLOCK=1 FLOW_ECO_SLEW_MARGIN=5) routed clean as a first round on run r23, but extracted at setup
+# -101.9 ps and hold -107.4 ps against r19e's -24.2 ps and +1.0 ps (runs/r23_eco_clock_all_nets.rst).
 FLOW_ECO_ROUNDS ?= 1
 FLOW_ECO_SETUP_MOVES ?= unbuffer,vt_swap,sizeup,swap,buffer
 FLOW_ECO_HOLD ?= 1
 # Setup margin of both repairs (ps); the hold margin is the flow's HOLD_SLACK_MARGIN
 FLOW_ECO_SETUP_MARGIN ?= 20
 # Margin below the slew and capacitance limits (percent), for each round
-FLOW_ECO_SLEW_MARGIN ?= 5 5
+FLOW_ECO_SLEW_MARGIN ?= 0 5
 # Clock corrections on the extracted timing (flow/eco_clock.tcl), for each round, and the slew at the slow corner
 # above which a leaf buffer moves to its registers (ps): sign-off's limit is 60 ps at TT, and on run r19e the flow's
 # extraction read some of the clock pins that sign-off found at 67 to 69 ps under 60
-FLOW_ECO_CLOCK ?= 1 0
+FLOW_ECO_CLOCK ?= 0 1
 FLOW_ECO_CLOCK_SLEW ?= 50
 # Surplus hold buffers off setup-critical paths first (flow/eco_unhold.tcl), keeping this much hold (ps)
 FLOW_ECO_UNHOLD ?= 1

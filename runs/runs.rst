@@ -307,6 +307,17 @@ count (buffers and ties included) and the placed instance count (taps and repair
      - not read
      - 19,455 and 1,904 after two passes of 11,387 touched nets (42.7 and 49.6 min, 14 threads, peak 47.8 GB); stopped
      - 312.4 x 156.3
+   * - r23
+     - ``98fd35a``
+     - ECO round with clock corrections, 5% slew margin and the hold mend on r21's routed database, every net routed again (flow of ``90e4870``; runs/r23_eco_clock_all_nets.rst)
+     - 123,414
+     - 667 cells added, 220 changed, 37 clock corrections, 8 hold mend buffers
+     - +4.8 after repair (estimate), -101.9 extracted
+     - 0.0 after repair (estimate), -1.61 extracted
+     - +10.0 after repair at FF (estimate), -107.4 extracted at FF
+     - 0 (global routes kept)
+     - 0 after 8 passes (31,689, 3,350, 2,022, 41, 6, 3, 3, 0) in 3 h 7 min at 14 threads, peak 47.8 GB
+     - 312.4 x 156.3
 
 Hold figures before the tree are those of the SRAM inputs, which the clock tree stage repairs. Runs r01 and r02 were made with the flow
 scripts of commit ``da30cc8`` in their working state of the time; r03 with that commit's scripts.

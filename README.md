@@ -19,7 +19,9 @@ The design is **not signed off**. Its figures come from run r19 (RTL of `98fd35a
 `88dd682`, unchanged since; tree, routing and final stage from the flow of `26ef91b`;
 runs/r19_scan_branches_local_gates.rst), which runs r20 and r21 rebuilt from clean folders with equal figures up to
 the router's passes. Run r22 (the ECO round with clock corrections on r21, flow of `ba0bf20`) mended two faults of
-that round but stopped in detailed routing, so it changes no figure of the table below.
+that round but stopped in detailed routing. Run r23 (the same round with a hold mend, every net routed again, flow
+of `90e4870`) routed with no violation but extracted at setup -101.9 ps and hold -107.4 ps, worse than r19e, so
+neither changes a figure of the table below, and the ECO stage's default is r19e's round again.
 Its tree gives every scan input that needs hold repair a buffer of its own, so that hold buffers no longer sit on
 the net that a flip-flop's next stage shares, balances the leaf buffers of the port registers, and hangs clock
 gates only on tree nets within 40 um (runs/r18_tree_at_global_routing.rst judged each change on global routes).
@@ -117,6 +119,8 @@ Closed, with the run that shows it:
   for clock-to-output. The integration notes (`doc/integration.rst`) carry r19e's figures.
 - Timing repair stages: repair on global-route parasitics (`flow/global_route.tcl`) and a scripted ECO stage on the
   routed database with extracted parasitics read per corner (`make eco`, `flow/eco.tcl`), which `make final` reads.
+  Its hold mend (`flow/eco_hold_mend.tcl`) was tried on OpenROAD's gcd example (43 buffers, hold -51.6 to +13.9 ps;
+  with the setup floor above every pin's slack it inserted nothing) and in run r23.
 - RTL freeze at `eafd60a`, with the one change above.
 
 Open (every sign-off miss stands in `signoff/pending` with its figure):
@@ -149,9 +153,16 @@ Open (every sign-off miss stands in `signoff/pending` with its figure):
   long and as much memory as routing every net (42.7 and 49.6 minutes for two passes, 47.8 GB) and stopped in the
   third pass with DRT-1231 at the same scan input as r19's, a cell with no touched net near it; the stage's retry
   starts the router over, about two more hours on this machine, and was stopped by hand. No routed result; r19e's
-  figures stand. The next attempt routes every net after the corrections and repair (`make eco FLOW_ECO_CLOCK=1
-  FLOW_ECO_SLEW_MARGIN=5 FLOW_ECO_REROUTE=all`, about 25 minutes of corrections and repair and three hours of
-  routing on this machine), then reads the one hold endpoint on the extracted result.
+  figures stand. Run r23 (runs/r23_eco_clock_all_nets.rst, flow of `90e4870`) ran the same round with every net
+  routed again and a new hold mend (`flow/eco_hold_mend.tcl`: a buffer in front of each load pin that the hold
+  repair leaves, here eight that took the scan input from -74.0 to +17.3 ps on the estimate); rule 2 no longer
+  hangs gate copies on leaf nets without loads. Repair ended at +4.8 ps setup and +10.0 ps hold on the estimate,
+  and routing of all 138,023 nets ended with no violation after eight passes (3 h 7 min, 47.8 GB). Extracted,
+  though, setup read -101.9 ps at SS (lane 0 stage 5 to 6, an INVx1 of 158.1 ps after the launching register) and
+  hold -107.4 ps at FF (the coefficient path's `working` registers, behind a leaf buffer that rule 1 had moved to
+  its registers and whose routed wire to `working[120]` takes 96.0 ps at FF). The clock corrections judged on
+  estimates do not survive routing yet; why that wire is so slow was not read. `FLOW_ECO_CLOCK` is off again by
+  default; the default round is r19e's settings with the hold mend, not yet run.
 - Clock tree: 3 port registers outside the window in signoff (r17e: 93), but clock slew at TT of 120.2 ps on 26
   pins (r17e: 76.9 ps on 21), at the coefficient path's staging registers, whose gate copy's leaf buffer stands 40 um
   from them; register arrivals 250.0 to 466.9 ps at SS (r17e: 308.0 to 510.2).
