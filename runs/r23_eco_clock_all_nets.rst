@@ -92,10 +92,16 @@ full_clock_expanded``):
   registers (slew 61.4 ps at SS before the move), takes 84.0 ps and its wire to ``working[120]/CLK`` 96.0 ps, at
   the fast corner. Before the round that register's hold met (r19e: hold met at every corner).
 
+The extracted SPEF shows that net's growth: ``clknet_1_0__leaf_u_coef_path.u_working_gate.gated_clock_part6``
+drives the same four registers before and after the round, and reads 18.0 fF and 2.15 kohm of summed wire
+resistance in r21's extraction (``5_route.spef``), against 30.8 fF and 7.66 kohm in r23's (898 capacitance
+entries), although the move had put the buffer nearer its registers. The routed wire of the moved buffer is longer
+than the one it replaced, so the router took a detour there.
+
 So the clock corrections judged on estimates did not survive routing: the moved leaf buffer's net came out with a
 wire delay that its estimate did not show, and the hold mend and repair had nothing to act on there, since the
-estimate gave that register slack. Why that net's routed wire is so slow (its route, its layer, or a long detour)
-was not read in this session. r19e's sign-off figures stand, and the stage's default round goes back to r19e's
+estimate gave that register slack. Where the detour runs and why (the layers and the region of the new wire) was not
+read in this session. r19e's sign-off figures stand, and the stage's default round goes back to r19e's
 settings (no clock corrections, no slew margin, every net routed), with the hold mend and rule 2's new filter kept
 (rule 2 runs only with the corrections). r19e ended with hold met at every corner; the default with the mend has
 not run yet.

@@ -160,8 +160,9 @@ Open (every sign-off miss stands in `signoff/pending` with its figure):
   and routing of all 138,023 nets ended with no violation after eight passes (3 h 7 min, 47.8 GB). Extracted,
   though, setup read -101.9 ps at SS (lane 0 stage 5 to 6, an INVx1 of 158.1 ps after the launching register) and
   hold -107.4 ps at FF (the coefficient path's `working` registers, behind a leaf buffer that rule 1 had moved to
-  its registers and whose routed wire to `working[120]` takes 96.0 ps at FF). The clock corrections judged on
-  estimates do not survive routing yet; why that wire is so slow was not read. `FLOW_ECO_CLOCK` is off again by
+  its registers and whose routed wire to `working[120]` takes 96.0 ps at FF: that net reads 30.8 fF and 7.66 kohm extracted,
+  against 18.0 fF and 2.15 kohm before the move, a detour of the router's). The clock corrections judged on
+  estimates do not survive routing yet; where the detour runs was not read. `FLOW_ECO_CLOCK` is off again by
   default; the default round is r19e's settings with the hold mend, not yet run.
 - Clock tree: 3 port registers outside the window in signoff (r17e: 93), but clock slew at TT of 120.2 ps on 26
   pins (r17e: 76.9 ps on 21), at the coefficient path's staging registers, whose gate copy's leaf buffer stands 40 um
