@@ -235,6 +235,13 @@ checks on the placed database added about 3 minutes (supply 3 s, flow checks 59 
 bad inputs 193 s, side by side). No check was weakened to save time; the flow through global placement remains the
 part that sets CI's time.
 
+On the present machine kind, which spends about twice the processor time for the same flow work, CI passed in
+33 min 33 s on a clean clone of commit `e501b5e` (`.ci/run`, empty HOME, machine otherwise idle): the flow through
+global placement took 28 min 15 s (global placement alone 13 min 6 s), the sign-off RTL checks 6 min, the
+assertion bench 3 min, and the checks on the placed database about 5 min side by side (flow tests 306 s,
+`signoff --early` 224 s). So CI misses the 20-minute aim here by the flow through global placement, which it
+needs for the checks on the placed database; no check was dropped to save time.
+
 CI also passed in 36 min 26 s on a clean clone of commit `13d4c08`, run beside the clean-checkout `make signoff`
 of the same flow (synthesis to the tree, 8 threads), so on a shared machine; that time is not CI's own.
 
