@@ -72,7 +72,8 @@
       "+test=ring_reset",
       "+test=intake_rate",
       "+test=pass_through +seed=7",
-      "+test=settings_full"
+      "+test=settings_full",
+      "+test=short_packets"
     ]
   },
   "spec": "doc/plan.rst",

@@ -3,7 +3,7 @@ Design review
 
 Before design work started, the plan was reviewed by engineers who had no part in it and worked only from the
 requirements and the plan. Each row below is a fault that was shown with a concrete case, and the specification has
-been changed as the fix column says. Rows C1 to C4 are later cases against the revised plan, and runs marked as not yet
+been changed as the fix column says. Rows C1 to C5 are later cases against the revised plan, and runs marked as not yet
 run are placement and routing runs that the run records will hold.
 
 .. list-table::
@@ -157,3 +157,11 @@ run are placement and routing runs that the run records will hold.
      - Forwarding, hop decrement included, goes on unchanged through a ring reset, and only this node's parser
        ignores packets.
      - ``ring_reset``
+   * - C5
+     - A register or coefficient write that ended early was executed when its length and the idle cycles after it
+       added up to its command's last byte. The parser counted the idle cycles, so the next packet's header completed
+       the write, and a cut coefficient write put a word of data, idle and header bytes into the bank.
+     - high
+     - A packet ends at its first cycle with ``ring_in_frame`` low, so no later byte can complete it.
+     - ``short_packets``, with three cut register writes read back and a cut coefficient write to a word that two
+       later slots read, bit-exact against the model

@@ -3,11 +3,11 @@
 import random
 import sys
 import time
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 from pathlib import Path
 
 from hanoi_chest_model import TIME_WORD, HanoiChest, ModelError, decode_descriptor, encode_descriptor
-from ring_node import COMMAND_WRITE, point_base, tracked_base
+from ring_node import COMMAND_COEFFICIENT, COMMAND_WRITE, point_base, tracked_base
 from stimulus import (
     REWRITE_TIME_WEIGHTS,
     PointLink,
@@ -15,9 +15,11 @@ from stimulus import (
     SlotPlan,
     coefficient_table,
     coefficient_write,
+    cut_packet,
     draw_channel,
     frequency_step,
     idle,
+    register_read,
     register_write,
     slot_pilots,
     time_word,
@@ -45,6 +47,9 @@ SHORT_URBAN = Profile(delays=[0, 100e-9, 250e-9, 400e-9], powers_db=[0, -3, -6, 
 PEDESTRIAN = Profile(delays=[0, 50e-9, 120e-9, 200e-9], powers_db=[0, -3, -6, -9], doppler=5)
 LONG_URBAN = Profile(delays=[0, 300e-9, 900e-9, 2000e-9], powers_db=[0, -1, -2, -3], doppler=60)
 HIGH_SPEED = Profile(delays=[0, 150e-9, 300e-9], powers_db=[0, -4, -8], doppler=900)
+
+# Interior word of table 0 for group 0 at delay-spread class 0, offset 1
+CUT_WORD_ADDRESS = 0x01
 
 STATUS_READS = [0x00, 0x01, 0x02, 0x03]
 CONFIGURATION_READS = [point_base(q) + offset for q in range(2) for offset in range(6)] + [0x20, 0x21, 0x22]
@@ -442,6 +447,38 @@ def build_settings_full():
     return builder.segments
 
 
+def build_short_packets():
+    builder = CaseBuilder(seed=808, links=two_links(8), first_slot=14)
+
+    # Cut register writes, each read back
+    # Each cut packet with its idle cycles is five bytes long, so a parser that counted the idle cycles would take the
+    # read's header as byte 5 and write the idle bytes. The idle bytes carry data so that such a write shows.
+    segment = builder.segment()
+    segment.check_ringout = True
+    builder.write(0x11, 0x345B28EF)
+    builder.ring(cut_packet(0x40, 0x11, [0xA1, 0xB2], [0x7F]))
+    builder.ring(register_read(0x11))
+    builder.ring(cut_packet(0x40, 0x11, [], [0x7F, 0x7E, 0x7D]))
+    builder.ring(register_read(0x11))
+    builder.ring(cut_packet(0x40, 0x11, [0xC3], [0x7F, 0x7E]))
+    builder.ring(register_read(0x11))
+    builder.reads([0x11, 0x02])
+
+    # Cut a coefficient write to a word that both slots read
+    segment = builder.segment()
+    segment.check_ringout = True
+    builder.program_point(0, n_id=812, n_scid=1, timing_error=35e-9, frequency_error=-45.0)
+    builder.program_point(1, n_id=9005, n_scid=0, timing_error=-25e-9, frequency_error=55.0, doppler_class=1)
+    builder.program_table(0)
+    word = coefficient_table(0)[CUT_WORD_ADDRESS]
+    builder.ring(cut_packet(0x80, CUT_WORD_ADDRESS, word.to_bytes(16, "big")[:10], [0x7F, 0x7E, 0x7D, 0x7C, 0x7B]))
+    builder.ring(register_read(0x02))
+    builder.slot(4, table=0, group_points=(0, 1), profiles=[SHORT_URBAN, PEDESTRIAN], snr_db=22, start_prb=20)
+    builder.slot(3, table=0, group_points=(1, 0), profiles=[SHORT_URBAN, PEDESTRIAN], snr_db=22, start_prb=90)
+    builder.reads(STATUS_READS + TRACKED_READS + [0x11])
+    return builder.segments
+
+
 CASES = {
     "workload": build_workload,
     "back_to_back": build_back_to_back,
@@ -450,6 +487,7 @@ CASES = {
     "core_reset": build_core_reset,
     "ring_reset": build_ring_reset,
     "settings_full": build_settings_full,
+    "short_packets": build_short_packets,
 }
 
 
@@ -500,6 +538,43 @@ def check_held_update(segments, results):
                                  "so a settings entry overwritten by the update would go unseen")
 
 
+def cut_coefficient_words(lines):
+    words = []
+    for start, (frame, byte) in enumerate(lines):
+        if not frame or (start > 0 and lines[start - 1][0]) or byte != COMMAND_COEFFICIENT << 6:
+            continue
+
+        # Keep a packet that ends early and whose idle cycles run up to byte 17, where the next header falls
+        frames = [frame for frame, _ in lines[start:start + 18]]
+        if len(frames) < 18 or all(frames) or not frames[17]:
+            continue
+        end = frames.index(0)
+        if any(frames[end:17]):
+            continue
+        data = bytes(byte for _, byte in lines[start + 2:start + 18])
+        words.append((lines[start + 1][1], int.from_bytes(data, "big")))
+    return words
+
+
+def check_cut_words(name, segments, results):
+    found = 0
+    for index, segment in enumerate(segments):
+        for address, word in cut_coefficient_words(segment.ring):
+            found += 1
+            altered = list(segments)
+            altered[index] = replace(segment, ring=segment.ring + coefficient_write(address, word))
+            altered_results = play_case(altered, HanoiChest())
+            slots = [slot for result in results[index:] for slot in result.slots]
+            altered_slots = [slot for result in altered_results[index:] for slot in result.slots]
+            changed = sum(slot.beats != altered_slot.beats for slot, altered_slot in zip(slots, altered_slots))
+            print(f"{name}: the cut write to word 0x{address:02x} in segment {index}, completed as {word:032x}, "
+                  f"would change {changed} of {len(slots)} slots")
+            if changed < len(slots):
+                raise ModelError(f"segment {index}: the completed word 0x{address:02x} leaves a slot unchanged")
+    if not found:
+        raise ModelError("no cut coefficient write is followed by a packet at its byte 17")
+
+
 def main(names):
     for name in names or CASES:
         started = time.time()
@@ -507,6 +582,8 @@ def main(names):
         results = play_case(segments, HanoiChest())
         if name == "back_to_back":
             check_class_changes(results)
+        if name == "short_packets":
+            check_cut_words(name, segments, results)
         check_held_update(segments, results)
         write_case(name, segments, results)
         beats = sum(len(result.beats) for result in results)

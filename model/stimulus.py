@@ -261,3 +261,7 @@ def register_read(address, hops=0):
 
 def coefficient_write(address, word):
     return packet(0x80, address, word.to_bytes(16, "big"), 4)
+
+
+def cut_packet(header, address, data_bytes, idle_bytes):
+    return [(1, header), (1, address)] + [(1, byte) for byte in data_bytes] + [(0, byte) for byte in idle_bytes]

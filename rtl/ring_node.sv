@@ -126,13 +126,16 @@ module ring_node
     end
   end
 
+  // A packet ends at its command's last byte or at the first idle cycle,
+  // whichever comes first, so that a cut write is never completed by the
+  // bytes that follow it.
   always_ff @(posedge ring_clock) begin
     if (ring_reset) begin
       packet_active <= 1'b0;
     end else if (header) begin
       packet_active <= execute_header;
     end else if (packet_active) begin
-      packet_active <= !packet_last;
+      packet_active <= ring_in_frame && !packet_last;
     end
   end
 

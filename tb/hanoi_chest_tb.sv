@@ -1243,6 +1243,7 @@ module hanoi_chest_tb;
       "core_reset": case_name = "core_reset";
       "ring_reset": case_name = "ring_reset";
       "settings_full": case_name = "settings_full";
+      "short_packets": case_name = "short_packets";
       "pass_through": uses_case = 1'b0;
       default: begin
         $display("ERROR unknown test %s", test_name);

@@ -41,12 +41,15 @@ below names the run or check that produced it. The figures of this README come f
 routing) and `af0df8f` (ECO round) and their runs; bench, coverage and mutant figures from CI on `839d0fd` and from
 r19e's whole sign-off run unless a row names the RTL of `eafd60a`.
 
-**RTL freeze: commit `eafd60a`, with one change since.** Runs r07 to r16 are built from `eafd60a`. Run r15's clock
+**RTL freeze: commit `eafd60a`, with two changes since.** Runs r07 to r16 are built from `eafd60a`. Run r15's clock
 report put 66 of the 1,250 port registers outside the 40.7 ps window, all of them the estimate output's `est_data` and
 `est_last` registers, which sat behind a clock gate of their own (`u_output_gate`) and arrived up to 61 ps late
 after routing. Those registers now load through an enable on the free clock (`rtl/estimate_output.sv`); the bench
-passes bit-exact on it (`make bench`). Run r17 on is built from that RTL. Any further RTL change needs a reason from
-a report, a review row or a failing test, named in its commit.
+passes bit-exact on it (`make bench`). Runs r17 to r23 are built from that RTL. The second change mends the ring
+parser (`rtl/ring_node.sv`, design review case C5): a packet now ends at its first idle cycle, where before a
+register or coefficient write that ended early was completed by the idle bytes after it and the next packet's
+header. The bench case `short_packets` failed on the parser before the change and passes on it. Run r24 is built from
+that RTL. Any further RTL change needs a reason from a report, a review row or a failing test, named in its commit.
 
 ## Targets and results
 
@@ -70,7 +73,7 @@ a report, a review row or a failing test, named in its commit.
 | Scan chains | 17, chain 16 on `clk_ring`, lengths within 10% | 17 chains: 1,009 or 1,010 flip-flops on `clk_core`, 1,021 on `clk_ring`, 1.2% apart; each traced from `scan_in` to its gated `scan_out` | r07 |
 | Coverage | 90% of lines and branches | 99.5% of lines, 99.3% of branches (RTL of `eafd60a`); CI passes coverage on `98fd35a` | CI |
 | Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20, 3 survivors (below; the same three in CI on `98fd35a`) | CI |
-| Bench on RTL | every run bit-exact against the model | 10 of 10 runs pass | CI |
+| Bench on RTL | every run bit-exact against the model | 11 of 11 runs pass | CI |
 | Setup and hold at SS and FF, both modes | no negative slack | signoff, extracted, after the ECO round: setup -24.2 ps (func, SS, 5 endpoints in the estimate output), shift setup met; hold met at every corner in both modes (worst +1.0 ps). Before the round (r19): -32.8 ps and -14.3 ps at FF | r19e (signoff) |
 | Static IR drop | 3% per rail; the block's own budget 1.5% | signoff: VDD 1.28%, VSS 0.98%, both within the block's own budget (r15: 1.54% and 1.29%) | r19e |
 | DRC, LVS, antennas | clean | signoff: DRC passes (0 violations; 58,412 markers in 18 rules that stock blocks break too), LVS passes; antennas: the kit has no antenna rules | r19e |
@@ -82,9 +85,9 @@ a report, a review row or a failing test, named in its commit.
 Closed, with the run that shows it:
 
 - Specification (`doc/plan.rst`), interface and registers, integration notes, design review table.
-- Bit-exact Python reference model and the six generated bench cases.
+- Bit-exact Python reference model and the eight generated bench cases.
 - RTL of every unit at full size, four lanes, with the 2- and 6-lane builds passing the same bench.
-- Self-checking testbench: ten runs, bit-exact, each reset alone in mid-traffic, stalls, errors (CI). The signoff
+- Self-checking testbench: eleven runs, bit-exact, each reset alone in mid-traffic, stalls, errors (CI). The signoff
   bench builds without Verilator's `--assert`; CI runs the RTL's assertions (lane latency, window collisions, the
   carry-sum and adding_x checks) in the assertion bench instead, which also fails on two broken RTL patches.
 - Directed run for design review case C2 (`settings_full`): three slots are in flight with the output held when the
@@ -121,7 +124,7 @@ Closed, with the run that shows it:
   routed database with extracted parasitics read per corner (`make eco`, `flow/eco.tcl`), which `make final` reads.
   Its hold mend (`flow/eco_hold_mend.tcl`) was tried on OpenROAD's gcd example (43 buffers, hold -51.6 to +13.9 ps;
   with the setup floor above every pin's slack it inserted nothing) and in run r23.
-- RTL freeze at `eafd60a`, with the one change above.
+- RTL freeze at `eafd60a`, with the two changes above.
 
 Open (every sign-off miss stands in `signoff/pending` with its figure):
 
