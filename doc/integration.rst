@@ -12,7 +12,9 @@ whole sign-off run of r19e on the same database where the text says so. Run r19e
 reads setup -24.2 ps at SS (five estimate-output endpoints), 3 port registers outside the clock window, clock slew
 over its limit on 26 pins and 25 pins over the slew limit at SS; hold passes at every corner. The views describe a
 block that does not meet all its budgets yet. The targets that regenerate every figure are listed under Hand-off
-views, so that a later run replaces r19e's figures.
+views, so that a later run replaces r19e's figures. A timing figure on a path that starts or ends at an SRAM is an
+estimate, because the SRAMs' Liberty view has one typical corner with a flat 50 ps setup and hold, which the flow loads
+at SS and at FF.
 
 Neighbours
 ----------
@@ -21,14 +23,18 @@ RE buffer and descriptor source
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Both use valid and ready on ``clk_core``. Keep valid high and the data stable until the transfer. Offer each slot's
-descriptor before or together with its pilots. ``pilot_ready`` stays low until the descriptor has been taken and the
-scrambling sequences have been run forward to ``start_prb``, which takes up to about 1,300 cycles.
+descriptor before or together with its pilots. After the transfer of a slot's pilot with ``pilot_last``, one more pilot
+can be taken, in the next cycle or, while intake holds, some cycles later. That pilot waits inside for its descriptor.
+Otherwise ``pilot_ready`` stays low until the descriptor has been taken and the scrambling sequences have been run
+forward to ``start_prb``, which takes up to about 1,300 cycles.
 
 Send the pilots PRB by PRB, then antenna 0 to 3, DMRS symbol 0 and 1, and subcarrier 0 to 11, with ``pilot_last`` on
 the final pilot. The block takes exactly 96 pilots for each PRB of the descriptor's ``prb_count``. A shorter or longer
 stream still leaves the next slot aligned, but the slot itself is estimated from zeros or loses its surplus, and
 ``pilot_length_error`` sets. Always mark the final pilot, because surplus pilots are dropped up to the next
-``pilot_last``.
+``pilot_last``. Send at least one pilot for every descriptor, with ``pilot_last`` on the final one. A ``prb_count`` of
+0 counts as one PRB. A descriptor sent with no pilots has no ``pilot_last`` to end it, so intake takes the next slot's
+pilots as its own.
 
 You may offer the next descriptor at any time. It is taken once intake is idle and a settings entry is free. Up to
 three slots can be in flight.
@@ -38,10 +44,10 @@ After a core reset alone, both sources must restart together at a slot boundary,
 Equalizer
 ~~~~~~~~~
 
-Estimates leave on ``est_*`` with the same handshake. Beats run by subcarrier, then DMRS symbol 0 and 1, then port 0
-to 3. A subcarrier gives eight beats and a slot ``96 prb_count``. ``est_last`` marks the slot's final beat. Each
-estimate is rotated back by the offsets that the block removed, and it carries the same phase ramp as the REs that
-reach you over the bus.
+Estimates leave on ``est_*`` with the same handshake. Beat ``e`` of a slot holds subcarrier ``e / 8``, DMRS symbol
+``(e / 4) mod 2`` and port ``e mod 4``. A subcarrier gives eight beats and a slot ``96 prb_count``. ``est_last`` marks
+the slot's final beat. Each estimate is rotated back by the offsets that the block removed, and it carries the same phase
+ramp as the REs that reach you over the bus.
 
 You may hold ``est_ready`` low at any time and for any length. ``est_data`` and ``est_last`` hold while ``est_valid``
 is high. A long stall fills the estimate buffers and then the windows, and at last lowers ``pilot_ready`` towards the

@@ -178,7 +178,7 @@ writes. Reserved bits read 0.
      - ``control``
      - read, write
      - [0] ``restart``: writing 1 requests a restart of both points' offsets and classes at the next slot start.
-       Reads 1 until a slot start has taken it.
+       Writing 0 has no effect. Reads 1 until a slot start has taken it.
      - 0
    * - ``0x02``
      - ``status``
@@ -262,10 +262,12 @@ writes. Reserved bits read 0.
      - [1:0] ``ds_class``, [3:2] ``doppler_class``, [4] point updated in the last slot
      - 0
 
-The status bits are sticky. ``pilot_length_error`` and ``descriptor_error`` arrive with the status update at the end
-of the slot that caused them. ``table_busy_refused`` sets when the core answers a coefficient write with a refusal, and
+The status bits are sticky. ``pilot_length_error`` and ``descriptor_error`` arrive with the status update of the
+slot that caused them. ``table_busy_refused`` sets when the core answers a coefficient write with a refusal, and
 ``core_write_refused`` when the ring itself refuses one. The tracked values arrive with the same update, so they lag the
-core by the handshake's few ``clk_ring`` cycles.
+core by the handshake's few ``clk_ring`` cycles. A slot's status update leaves when its intake ends, once its last
+pairs have entered the windows and the tracker has updated. With the windows full, this can be long after the slot's
+last pilot transfer.
 
 Contention and ordering
 -----------------------
@@ -297,14 +299,16 @@ allowed. A cycle is a ``clk_core`` cycle on the core side and a ``clk_ring`` cyc
        refuses the next one until the core has answered.
    * - Coefficient table
      - Coefficient write, slots that select the table
-     - A table is busy while any slot in flight selects it, from the transfer of that slot's descriptor until its
-       last estimate is written into an estimate buffer. A write to a busy table is refused, sets
-       ``table_busy_refused`` and leaves the bank unchanged.
+     - A table is busy while any slot in flight selects it, from the writing of that slot's settings entry, 43 to 49
+       ``clk_core`` cycles after the descriptor's transfer at the rated clocks (see the specification, section
+       Coefficient writes and busy tables), until its last estimate is written into an estimate buffer. A write to a
+       busy table is refused, sets ``table_busy_refused`` and leaves the bank unchanged.
    * - Coefficient table
      - Coefficient write, a descriptor that selects the same table
-     - The order is free, because the two arrive on different clocks. Either the core accepts the write first, and
-       it reaches the bank before the slot's first fetch, which follows the slot's sequence start-up, so the slot
-       uses the new word. Or the descriptor is taken first, and the write is refused with ``table_busy_refused``.
+     - The order is free, because the two arrive on different clocks. Either the core accepts the write before the
+       slot's settings entry is written, and it reaches the bank before the slot's first fetch, which follows the
+       slot's sequence start-up, so the slot uses the new word. Or the entry is written first, and the write is
+       refused with ``table_busy_refused``.
    * - Estimate buffer
      - Lane write, output read
      - The write wins, and the output reads in the other cycles. They do not meet on one word, because the lanes
@@ -322,8 +326,10 @@ allowed. A cycle is a ``clk_core`` cycle on the core side and a ``clk_ring`` cyc
        update. Entries of slots already in flight are not written.
    * - Pilot stream
      - Pilots, their slot's descriptor
-     - ``pilot_ready`` stays low until the descriptor has been taken and the sequences have been run forward to the
-       allocation. Pilots offered earlier wait.
+     - After the transfer of a slot's pilot with ``pilot_last``, one more pilot can be taken, in the next cycle or,
+       while intake holds, some cycles later. That pilot waits inside for its descriptor. Otherwise ``pilot_ready``
+       stays low until the descriptor has been taken and the sequences have been run forward to the allocation.
+       Pilots offered earlier wait.
    * - Configuration registers
      - Ring register write, configuration snapshot
      - The snapshot holds every register's value at one ``clk_ring`` edge, so a write is either wholly in it or not
@@ -353,8 +359,11 @@ allowed. A cycle is a ``clk_core`` cycle on the core side and a ``clk_ring`` cyc
        may or may not reach the bank, so it must be written again.
    * - Clock-domain handshakes
      - Snapshot, status update or coefficient write, reset of either side
-     - A transfer cut by a reset is dropped and sets ``transfer_cut``. The data registers have no reset, so the other
-       side never samples changing data.
+     - A transfer cut by a reset is dropped and sets ``transfer_cut``. A status update that a core reset cuts within
+       one ``clk_ring`` cycle of its request is lost without ``transfer_cut``, and its slot is cut as well. Once the
+       ring has taken an update, the update counts in ``slot_count``, and a core reset before the handshake is idle
+       still sets ``transfer_cut``. The data registers have no reset, so the other side never samples changing
+       data.
    * - ``pilot_*``, ``slot_*``, ``est_*``
      - Transfer, core reset
      - No transfer takes place during a core reset or in the first ``clk_core`` cycle after it, since

@@ -89,7 +89,8 @@ point has no pilots in it.
 
 A ``prb_count`` of 0 is taken as 1 and one above 273 as 273. A ``symbol1`` that is not above ``symbol0``, or above 13,
 gives a symbol distance with no reciprocal (see Tracking), so the frequency step of that slot is not changed. Each of
-these cases sets the sticky ``descriptor_error`` status bit.
+these cases sets the sticky ``descriptor_error`` status bit. A ``slot_number`` above 159 and a ``start_prb`` above 274
+are not allowed.
 
 Slot admission
 ~~~~~~~~~~~~~~
@@ -98,7 +99,9 @@ Slot admission
 pilots and the tracker update are complete) and the settings queue has a free entry. It comes from a register, so it rises one
 cycle after these conditions hold and falls in the cycle after a descriptor is taken. The queue has three entries, so
 at most three slots are in flight: one in intake, one in the lanes and one in the output. The output frees an entry
-after the slot's ``est_last`` transfer.
+after the slot's ``est_last`` transfer. Intake is idle from the first edge after the units leave a core reset, and an
+entry is free from the edge after the ``est_last`` transfer that frees it, so ``slot_ready`` rises on the second edge
+after either.
 
 When a descriptor is taken, intake allocates the entry, fetches a configuration snapshot from the ring registers,
 forms the four scrambling seeds, runs the four Gold sequences forward to the allocation, and then raises
@@ -135,6 +138,9 @@ The descriptor's ``prb_count``, not ``pilot_last``, ends the slot. Intake takes 
   the next one with ``pilot_last``, and ``pilot_length_error`` sets.
 
 The next slot then starts aligned with its own first pilot. Zero pilots pass through the whole datapath like real ones.
+Send at least one pilot for every descriptor, with ``pilot_last`` on the final one. A ``prb_count`` of 0 counts as one
+PRB. A descriptor sent with no pilots has no ``pilot_last`` to end it, so intake takes the next slot's pilots as its
+own.
 
 After a core reset in mid-slot, the RE buffer and the descriptor source must restart together at a slot boundary:
 they discard the cut slot and any slot that they had queued, and present the next descriptor and its first pilot. The
@@ -301,9 +307,9 @@ After the slot's last pilot, the tracker updates each point ``q`` in turn. A thr
    point that is absent or silent keeps all its values.
 3. An update sets ``T[q] += Af 2^22`` (the frequency angle over the pair spacing of four subcarriers),
    ``F[q] += (At R[d]) 2^8`` with ``d = symbol1 - symbol0`` and ``R[d] = floor(65536 / d + 0.5)`` for ``d`` of 1 to
-   13 (0 otherwise), ``ds_class[q]`` to the number of ``ds_threshold[0..2]`` that do not pass for ``Mf``, and
-   ``doppler_class[q]`` to the number of ``doppler_threshold[0..2]`` that do not pass for ``Mt``. ``Af`` and ``At``
-   are signed, and the sums wrap modulo ``2^40``.
+   13 when ``symbol1`` is at most 13 (0 otherwise), ``ds_class[q]`` to the number of ``ds_threshold[0..2]`` that do
+   not pass for ``Mf``, and ``doppler_class[q]`` to the number of ``doppler_threshold[0..2]`` that do not pass for
+   ``Mt``. ``Af`` and ``At`` are signed, and the sums wrap modulo ``2^40``.
 
 The next slot's intake starts only after this update. After a core reset, and at the first slot start after a ring
 restart command, the tracker loads ``T``, ``F`` and the classes of both points from the configuration registers and
@@ -427,7 +433,9 @@ The symmetric two-symbol filter ``E0 = a F0 + b F1``, ``E1 = b F0 + a F1`` is co
 | ``E1 = TS G - TD D``
 
 per component, with ``TS`` and ``TD`` of the Doppler class of the group's point. Each component is rounded and
-saturated to ``sat16((E + 2^28) >> 29)``.
+saturated to ``sat16((E + 2^28) >> 29)``. Note that ``E0 = TS G + TD D`` and ``E1 = TS G - TD D`` equal
+``2 (a F0 + b F1)`` and ``2 (b F0 + a F1)``, with ``F0`` and ``F1`` the frequency filter's output of each symbol. With
+the shift of 29, frequency taps that sum to 2^15 and ``TS`` = 2^13 give unit gain.
 
 The estimate word is ``{E1, E0}``: symbol 0 in bits 31:0 and symbol 1 in bits 63:32, each with the real part in its
 upper 16 bits.
@@ -510,10 +518,10 @@ and ``C`` and ``S`` from the table of the derotation step. Each component is
 Output beats
 ~~~~~~~~~~~~
 
-A beat holds one port's estimates for all four antennas at one DMRS symbol, antenna ``a`` in bits
-``[32a+31:32a]``. Beats run by subcarrier, then symbol 0 and 1, then port 0 to 3, so a subcarrier gives eight beats
-and a slot ``96 prb_count``. ``est_last`` is high on the slot's final beat. ``est_data`` and ``est_last`` hold while
-``est_valid`` is high and ``est_ready`` low.
+A beat holds one port's estimates for all four antennas at one DMRS symbol, antenna ``a`` in bits ``[32a+31:32a]``. Beat
+``e`` of a slot holds subcarrier ``e / 8``, DMRS symbol ``(e / 4) mod 2`` and port ``e mod 4``, so a subcarrier gives
+eight beats and a slot ``96 prb_count``. ``est_last`` is high on the slot's final beat. ``est_data`` and ``est_last``
+hold while ``est_valid`` is high and ``est_ready`` low.
 
 Throughput
 ~~~~~~~~~~
@@ -544,10 +552,15 @@ and drain. The goal is 110,000 cycles at four lanes.
 Coefficient writes and busy tables
 ----------------------------------
 
-A table is busy while any slot in flight selects it, from the accepted descriptor to that slot's last estimate
-written into an estimate buffer. A coefficient write to a busy table is refused and sets ``table_busy_refused``. A write to a free
-table is written into the bank in a cycle in which the lanes do not read it. The ring refuses a coefficient write while
-the core is in reset or while its previous coefficient write is still pending, and sets ``core_write_refused``.
+A table is busy while any slot in flight selects it, from the writing of that slot's settings entry until its last
+estimate is written into an estimate buffer. At the rated clocks the entry is written 43 to 49 ``clk_core`` cycles
+after the descriptor's transfer, while the configuration snapshot crosses to ``clk_ring`` and back, and at most 51
+cycles after it with the crossing paths at their constraint limit. A ring reset during the snapshot, or a core reset
+of fewer than 20 cycles that cuts one, delays the entry further. A coefficient write to a busy table is refused and
+sets ``table_busy_refused``. A write to a free table is written into the bank in a cycle in which the lanes do not
+read it. The ring refuses a coefficient write while the core is in reset or while its previous coefficient write is
+still pending, and sets ``core_write_refused``. The core answers a coefficient write within 8 ``clk_ring`` cycles of
+its byte 17, so writes sent with one idle cycle between packets are never refused as pending.
 
 Configuration ring
 ------------------
@@ -582,8 +595,10 @@ packet. Each node forwards every byte to ``ring_out_data`` and ``ring_out_frame`
      - Reserved, forwarded with no action
 
 A node executes a packet whose incoming hop count is 0. Every node forwards the header with the hop count decremented
-modulo 64, so the nodes beyond an executing node see 63 and below. A packet that ends before its command's last byte is
-not executed. Bytes after it are forwarded unchanged. The registers are listed in the interface description.
+modulo 64, so the nodes beyond an executing node see 63 and below. A packet ends at its first cycle with
+``ring_in_frame`` low. A write that ends before its last byte is not executed, and the bytes after it are forwarded
+unchanged. A read that ends early carries the register's bytes in the data bytes that it has. The registers are listed
+in the interface description.
 
 Clocks and resets
 -----------------
@@ -665,7 +680,10 @@ sampled through a ``bit_synchronizer``.
 
 The data registers of the handshakes have no reset, so a reset never changes data that the other side may be sampling.
 Either side returns to idle when its own reset acts or when the other side's request or acknowledge falls. A transfer
-cut by a reset is dropped and sets ``transfer_cut``, which a core reset can show and a ring reset clears. A snapshot
+cut by a reset is dropped and sets ``transfer_cut``, which a core reset can show and a ring reset clears. A status
+update that a core reset cuts within one ``clk_ring`` cycle of its request is lost without ``transfer_cut``, and its
+slot is cut as well. Once the ring has taken an update, the update counts in ``slot_count``, and a core reset before
+the handshake is idle still sets ``transfer_cut``. A snapshot
 request that meets a ring reset stays high, and the ring answers it with its default registers once the reset ends.
 Every slot lasts at least 240 ``clk_core`` cycles (96 pilots and the sequence start-up) and a status handshake about
 60, so the status update of one slot always completes before the next slot ends. A synchronized core-in-reset flag reaches ``clk_ring``. A

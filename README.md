@@ -58,7 +58,7 @@ that RTL. Any further RTL change needs a reason from a report, a review row or a
 | Clock `clk_core` | 1228.8 MHz (813.8 ps) at SS, 0.63 V, 100 C | placed WNS -23.3 ps, TNS -0.36 ns, ideal clocks | r07 |
 | Placed slack within 5% of the period | WNS no worse than -41 ps after placement | met: -23.3 ps (-21.3 ps at global placement) | r07 |
 | Slack after the clock tree | no negative slack at sign-off | setup -28.4 ps (estimate output, TNS -0.09 ns), hold +1.2 ps (placement parasitics); at global routing after its repair -52.2 ps and -6.1 ps (r18 with the old tree: -177.9 ps and -26.7 ps) | r19 |
-| SRAM clocks | set early at SS, SRAM input hold checked at FF | extracted after the ECO round: 296.1 to 321.0 ps at SS against a register mean of 353.5 ps, every SRAM input meets hold at FF (worst +7.0 ps, window 3) | r19e (`clock_report.tcl`) |
+| SRAM clocks | set early at SS, SRAM input hold checked at FF | extracted after the ECO round: 296.1 to 321.0 ps at SS against a register mean of 353.5 ps, every SRAM input meets hold at FF (worst +7.0 ps, window 3; an estimate, since the SRAMs' Liberty view is typical-only with a flat 50 ps setup and hold, loaded at SS and FF) | r19e (`clock_report.tcl`) |
 | Port registers near the clock mean | within 5% of the period (40.7 ps) of the mean register arrival | signoff: 3 of 1,252 port registers outside at SS, worst +82.3 ps (coefficient path `staging1[1]`), 2 at TT and FF (r17e: 93, r15: 66); clock slew 120.2 ps at TT on 26 pins against 60 ps (r17e: 76.9 ps on 21); own clock report, extracted: 9 outside | r19e (signoff) |
 | Global routing | no overflow | 0 overflow, 1.244 m of wire after the stage's repair | r19 |
 | Detailed routing | no violation | met: 0 after 8 passes (31,068, 3,118, 1,870, 32, 6, 3, 3, 0), 1 h 6 min and 47.9 GB on 14 threads (r17: 7 passes, 1 h 32 min, 46.6 GB); signoff's routing check passes (0 opens, 0 shorts, 0 rule violations) | r19 |
@@ -74,7 +74,7 @@ that RTL. Any further RTL change needs a reason from a report, a review row or a
 | Coverage | 90% of lines and branches | 99.5% of lines, 99.3% of branches (RTL of `eafd60a`); CI passes coverage on `98fd35a` | CI |
 | Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20, 3 survivors (below; the same three in CI on `98fd35a`) | CI |
 | Bench on RTL | every run bit-exact against the model | 11 of 11 runs pass | CI |
-| Setup and hold at SS and FF, both modes | no negative slack | signoff, extracted, after the ECO round: setup -24.2 ps (func, SS, 5 endpoints in the estimate output), shift setup met; hold met at every corner in both modes (worst +1.0 ps). Before the round (r19): -32.8 ps and -14.3 ps at FF | r19e (signoff) |
+| Setup and hold at SS and FF, both modes | no negative slack | signoff, extracted, after the ECO round: setup -24.2 ps (func, SS, 5 endpoints in the estimate output), shift setup met; hold met at every corner in both modes (worst +1.0 ps). Before the round (r19): -32.8 ps and -14.3 ps at FF. Figures on paths to and from the SRAMs are estimates, resting on their typical-only Liberty view | r19e (signoff) |
 | Static IR drop | 3% per rail; the block's own budget 1.5% | signoff: VDD 1.28%, VSS 0.98%, both within the block's own budget (r15: 1.54% and 1.29%) | r19e |
 | DRC, LVS, antennas | clean | signoff: DRC passes (0 violations; 58,412 markers in 18 rules that stock blocks break too), LVS passes; antennas: the kit has no antenna rules | r19e |
 | Electrical | Liberty's slew and capacitance limits, a buffer at every port | signoff: 25 pins over the slew limit at SS (worst 0.327 ns at offset tracker scan enable pins), 5 at FF (0.3208 ns), none at TT (r19 before the ECO round: 32; r17e: 67); capacitance met; every port buffered | r19e (signoff) |
@@ -111,8 +111,8 @@ Closed, with the run that shows it:
   parasitics, sdc, constrained, exceptions, electrical's capacitance and port buffers, and hold at every corner;
   setup, clocks and slew stay open (Open, below).
   Excerpts in runs/r19_scan_branches_local_gates.rst; r10's earlier whole run in runs/r10_first_full_pass.rst.
-- Own scripts on the final databases of runs r19 and r19e (`make signoff` runs them after the sign-off command): scan shift
-  through all 17 chains, the four-state reset simulation, the netlist latency simulation (lane latency and the
+- Own scripts (`make signoff` runs them after the sign-off command): the four-state reset simulation on the RTL, and on
+  the final databases of runs r19 and r19e scan shift through all 17 chains, the netlist latency simulation (lane latency and the
   pass-through's two cycles, cycle-exact against the RTL), chain fanout, SLVT share, stage slack on extracted
   parasitics, the floorplan and scan targets, and the clock report (insertion delay, skew, port registers, SRAM
   hold at FF, utilization).
