@@ -11,8 +11,10 @@ Every figure below comes from run r19e, run r19 after its ECO round, read from i
 whole sign-off run of r19e on the same database where the text says so. Run r19e is not signed off. Its sign-off run
 reads setup -24.2 ps at SS (five estimate-output endpoints), 3 port registers outside the clock window, clock slew
 over its limit on 26 pins and 25 pins over the slew limit at SS; hold passes at every corner. The views describe a
-block that does not meet all its budgets yet. The targets that regenerate every figure are listed under Hand-off
-views, so that a later run replaces r19e's figures. A timing figure on a path that starts or ends at an SRAM is an
+block that does not meet all its budgets yet. Run r19e was built from the RTL before the ring parser's mend (a packet
+now ends at its first idle cycle). Run r24 rebuilt the block from the mended RTL, and its whole sign-off run meets
+setup and hold at every corner, but the figures below are not yet regenerated from its views. The targets that
+regenerate every figure are listed under Hand-off views, so that a later run replaces r19e's figures. A timing figure on a path that starts or ends at an SRAM is an
 estimate, because the SRAMs' Liberty view has one typical corner with a flat 50 ps setup and hold, which the flow loads
 at SS and at FF.
 

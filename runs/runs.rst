@@ -318,6 +318,17 @@ count (buffers and ties included) and the placed instance count (taps and repair
      - 0 (global routes kept)
      - 0 after 8 passes (31,689, 3,350, 2,022, 41, 6, 3, 3, 0) in 3 h 7 min at 14 threads, peak 47.8 GB
      - 312.4 x 156.3
+   * - r24
+     - ``be497e8``
+     - the whole flow from an empty folder on the mended ring parser (flow of ``256919f``, 12 threads), the ECO stage's default round and the whole sign-off run (runs/r24_ring_parser_rebuild.rst)
+     - 123,931
+     - 57.5% of the core after the tree; 534 cells added and 138 changed by the ECO round
+     - -4.2 after the tree, -38.6 at global routing, -42.8 routed and extracted, +6.2 after the ECO round
+     - -0.05 after the tree, -0.55 at global routing, 0.0 after the ECO round
+     - -21.5 after the tree, +0.4 at global routing, +2.0 after the ECO round
+     - 0 at global routing
+     - 0 after 7 passes (30,575, 3,215, 1,977, 40, 4, 4, 0) in 1 h 8 min at 12 threads, peak 46.2 GB; after the ECO round 0 after 7 passes in 1 h 5 min, peak 47.8 GB
+     - 312.4 x 156.3
 
 Hold figures before the tree are those of the SRAM inputs, which the clock tree stage repairs. Runs r01 and r02 were made with the flow
 scripts of commit ``da30cc8`` in their working state of the time; r03 with that commit's scripts.

@@ -10,36 +10,34 @@ bank and the estimate buffers.
 
 ![Routed layout](runs/layout_routed.png)
 
-Routed layout of run r19e, r19 after its ECO round (`make routed-picture`, from its GDS): M2 blue, M3 green, M4 orange,
+Routed layout of run r24 after its ECO round (`make routed-picture`, from its GDS): M2 blue, M3 green, M4 orange,
 M5 magenta, M6 teal and M7 red, drawn in that order, with the SRAM outlines in black along the south edge and the
 two estimate buffers stacked at the east end. M6 carries most horizontal wiring over the macros and over the lanes
 in the north half.
 
-The design is **not signed off**. Its figures come from run r19 (RTL of `98fd35a`; placement from the flow of
-`88dd682`, unchanged since; tree, routing and final stage from the flow of `26ef91b`;
-runs/r19_scan_branches_local_gates.rst), which runs r20 and r21 rebuilt from clean folders with equal figures up to
-the router's passes. Run r22 (the ECO round with clock corrections on r21, flow of `ba0bf20`) mended two faults of
-that round but stopped in detailed routing. Run r23 (the same round with a hold mend, every net routed again, flow
-of `90e4870`) routed with no violation but extracted at setup -101.9 ps and hold -107.4 ps, worse than r19e, so
-neither changes a figure of the table below, and the ECO stage's default is r19e's round again.
-Its tree gives every scan input that needs hold repair a buffer of its own, so that hold buffers no longer sit on
-the net that a flip-flop's next stage shares, balances the leaf buffers of the port registers, and hangs clock
-gates only on tree nets within 40 um (runs/r18_tree_at_global_routing.rst judged each change on global routes).
-Global routing's repair ended at setup -52.2 ps and hold -6.1 ps (r18, the same placement with the old tree:
--177.9 ps and -26.7 ps) in 22 minutes instead of 73, and detailed routing ended with **no violation** after eight
-passes in 1 h 6 min on 14 threads, at 47.9 GB.
+The design is **not signed off**. Its figures come from run r24 (runs/r24_ring_parser_rebuild.rst): the whole flow
+from an empty build folder on the RTL of `be497e8`, which mends the ring parser, with the flow of `256919f` (tree,
+global and detailed routing unchanged since `26ef91b`, the ECO stage since `90e4870`), at 12 threads. The one-line
+RTL change moved synthesis to 123,931 cells (the RTL before it gives 123,414 with the same tools), so r24 is a new
+layout, not r19's again. Global routing ended with no overflow at setup -38.6 ps and hold +0.4 ps, detailed routing
+with **no violation** after seven passes in 1 h 8 min (peak 46.2 GB), and the ECO round (r19e's settings with the
+hold mend, every net routed again, no violation after seven passes in 1 h 5 min) took setup at SS from -42.8 ps to
++6.2 ps on the flow's extraction.
 
-The ECO round on r19 (r19e: repair on the extracted parasitics, then every net routed again, no violation after
-eight passes in 69.5 minutes) took setup from -32.8 ps to -24.2 ps and hold at FF from -14.1 ps to +0.7 ps. The
-whole `signoff run` on r19e's final database, recorded in `runs/signoff.csv`: **25 checks pass**, among them
-routing, DRC, LVS, IR drop (VDD 1.28%, VSS 0.98%), gatesim, equiv, mutants and power (104.8 mW), and hold passes
-at every corner. Open: **slack** (setup -24.2 ps at SS, 5 endpoints between two copies of the estimate output's
-rotation gate), **clocks** (3 of 1,252 port registers outside the window, r17e: 93; clock slew 120.2 ps at TT on 26
-pins against 60) and **electrical** (25 pins over the slew limit at SS, worst 0.327 ns against 0.32). The whole run
-before the round (r19) had passed 24 checks with hold -14.3 ps and 20 scan ports without a buffer. Every figure
-below names the run or check that produced it. The figures of this README come from commits `26ef91b` (tree,
-routing) and `af0df8f` (ECO round) and their runs; bench, coverage and mutant figures from CI on `839d0fd` and from
-r19e's whole sign-off run unless a row names the RTL of `eafd60a`.
+The whole `signoff run` on r24's final database, recorded in `runs/signoff.csv`: **24 checks pass**,
+among them DRC, LVS, IR drop (VDD 1.27%, VSS 0.98%), gatesim, equiv, rtl, coverage, mutants and power (106.0 mW), and
+**setup and hold are met** at every corner in both modes (setup +6.2 ps at SS, hold +1.6 ps at FF). Its verdict was
+SIGNOFF FAIL on two counts: the pending list still held r19e's slack row, which nothing failed under any more (the row
+is now removed), and the routing check found **one M3 corner spacing violation** in lane 1 that the router's own
+check did not report (now a pending row). Open: **clocks** (220 of 1,251 port registers outside the window at SS,
+worst -101.4 ps; clock slew 63.6 ps at TT on 7 pins against 60), **electrical** (7 pins over the slew limit at SS,
+worst 0.3249 ns against 0.32) and **routing**.
+
+Runs r19 to r23 were built from the RTL before the ring parser mend and are kept as records: r19e (r19 after its
+ECO round) had ended at setup -24.2 ps, 3 port registers outside the window and 25 slew pins at SS, and r23's clock
+corrections extracted at setup -101.9 ps and hold -107.4 ps. Every figure below names the run or check that produced
+it. Figures of runs before r24 rest on the earlier RTL. Bench, coverage and mutant figures come from r24's whole
+sign-off run and CI on `adc62c5`.
 
 **RTL freeze: commit `eafd60a`, with two changes since.** Runs r07 to r16 are built from `eafd60a`. Run r15's clock
 report put 66 of the 1,250 port registers outside the 40.7 ps window, all of them the estimate output's `est_data` and
@@ -57,28 +55,28 @@ that RTL. Any further RTL change needs a reason from a report, a review row or a
 |---|---|---|---|
 | Clock `clk_core` | 1228.8 MHz (813.8 ps) at SS, 0.63 V, 100 C | placed WNS -23.3 ps, TNS -0.36 ns, ideal clocks | r07 |
 | Placed slack within 5% of the period | WNS no worse than -41 ps after placement | met: -23.3 ps (-21.3 ps at global placement) | r07 |
-| Slack after the clock tree | no negative slack at sign-off | setup -28.4 ps (estimate output, TNS -0.09 ns), hold +1.2 ps (placement parasitics); at global routing after its repair -52.2 ps and -6.1 ps (r18 with the old tree: -177.9 ps and -26.7 ps) | r19 |
-| SRAM clocks | set early at SS, SRAM input hold checked at FF | extracted after the ECO round: 296.1 to 321.0 ps at SS against a register mean of 353.5 ps, every SRAM input meets hold at FF (worst +7.0 ps, window 3; an estimate, since the SRAMs' Liberty view is typical-only with a flat 50 ps setup and hold, loaded at SS and FF) | r19e (`clock_report.tcl`) |
-| Port registers near the clock mean | within 5% of the period (40.7 ps) of the mean register arrival | signoff: 3 of 1,252 port registers outside at SS, worst +82.3 ps (coefficient path `staging1[1]`), 2 at TT and FF (r17e: 93, r15: 66); clock slew 120.2 ps at TT on 26 pins against 60 ps (r17e: 76.9 ps on 21); own clock report, extracted: 9 outside | r19e (signoff) |
-| Global routing | no overflow | 0 overflow, 1.244 m of wire after the stage's repair | r19 |
-| Detailed routing | no violation | met: 0 after 8 passes (31,068, 3,118, 1,870, 32, 6, 3, 3, 0), 1 h 6 min and 47.9 GB on 14 threads (r17: 7 passes, 1 h 32 min, 46.6 GB); signoff's routing check passes (0 opens, 0 shorts, 0 rule violations) | r19 |
+| Slack after the clock tree | no negative slack at sign-off | setup -4.2 ps (estimate output and pilot intake, TNS -0.05 ns), hold -21.5 ps (placement parasitics; the tree's hold repair stopped at lane 3, RSZ-0064); at global routing after its repair -38.6 ps and +0.4 ps (r19: -52.2 ps and -6.1 ps) | r24 |
+| SRAM clocks | set early at SS, SRAM input hold checked at FF | extracted after the ECO round: 306.7 to 375.0 ps at SS against a register mean of 362.4 ps, so three SRAMs (coefficient bank, estimate buffer 1, window 1) are not ahead of the mean as planned; every SRAM input meets hold at FF (worst +5.8 ps, window 0; an estimate, since the SRAMs' Liberty view is typical-only with a flat 50 ps setup and hold, loaded at SS and FF). r19e: 296.1 to 321.0 ps | r24 (`clock_report.tcl`) |
+| Port registers near the clock mean | within 5% of the period (40.7 ps) of the mean register arrival | signoff: 220 of 1,251 port registers outside at SS, worst -101.4 ps (lane 3 `stage6_accumulators[39]`), 127 at TT, 1 at FF; own clock report, extracted: 119 of the estimate output's 137 and 169 of the pass-through's 1,028, all but a few early. Clock slew 63.6 ps at TT on 7 pins against 60 ps (r19e: 3 port registers outside, slew 120.2 ps on 26 pins) | r24 (signoff) |
+| Global routing | no overflow | 0 overflow, 1.214 m of wire after the stage's repair (54 minutes, most of it hold repair of 1,925 endpoints) | r24 |
+| Detailed routing | no violation | met: 0 after 7 passes (30,575, 3,215, 1,977, 40, 4, 4, 0), 1 h 8 min and 46.2 GB on 12 threads; after the ECO round 0 after 7 passes in 1 h 5 min, 47.8 GB (r19: 8 passes, 1 h 6 min, 47.9 GB at 14 threads); signoff's routing check: 0 opens, 0 shorts, but 1 M3 corner spacing violation in `gen_lane[1]` that the router did not report (open) | r24 |
 | Lane latency | at most 13 cycles, equal for every lane | 12 cycles, asserted in the RTL; CI runs the assertions at 2, 4 and 6 lanes | bench, CI |
 | Pass-through latency | exactly 2 cycles | 2 cycles on every cycle of the pass_through run, and on the routed netlist, cycle-exact against the RTL | bench, `make netlist-latency` on r15 |
 | Throughput, 273-PRB slot | at most 110,000 cycles at four lanes | 105,238 cycles (bench_slot_cycles) | bench |
 | Throughput at 2 and 6 lanes | scales inversely | 210,069 and 79,030 cycles; all nine runs pass at 2, 4 and 6 lanes with the RTL assertions on | `make bench-lanes` |
 | Intake rate, lanes idle | one pilot a cycle | 1000 per mille | bench |
-| Cells | about 50,000 placed; sign-off allows 1.5 times the limit file's 100,000 synthesized | 123,407 synthesized, 137,896 placed after the ECO round (signoff), with 3,760 scan branch buffers and 4,429 hold buffers at the tree and 1,046 at global routing (r17: 144,496 with 11,504 hold buffers after the tree) | r19e |
-| SLVT share | at most 32% of cells | 11.6% of 137,896 cells (vt_share) | r19e |
-| Broadcast and stall fanout | at most 32 loads a register after placement | passed (chain_fanout), and again on the routed database | r07, r15, r17, r19 |
-| Scan chains | 17, chain 16 on `clk_ring`, lengths within 10% | 17 chains: 1,009 or 1,010 flip-flops on `clk_core`, 1,021 on `clk_ring`, 1.2% apart; each traced from `scan_in` to its gated `scan_out` | r07 |
-| Coverage | 90% of lines and branches | 99.5% of lines, 99.3% of branches (RTL of `eafd60a`); CI passes coverage on `98fd35a` | CI |
-| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20, 3 survivors (below; the same three in CI on `98fd35a`) | CI |
-| Bench on RTL | every run bit-exact against the model | 11 of 11 runs pass | CI |
-| Setup and hold at SS and FF, both modes | no negative slack | signoff, extracted, after the ECO round: setup -24.2 ps (func, SS, 5 endpoints in the estimate output), shift setup met; hold met at every corner in both modes (worst +1.0 ps). Before the round (r19): -32.8 ps and -14.3 ps at FF. Figures on paths to and from the SRAMs are estimates, resting on their typical-only Liberty view | r19e (signoff) |
-| Static IR drop | 3% per rail; the block's own budget 1.5% | signoff: VDD 1.28%, VSS 0.98%, both within the block's own budget (r15: 1.54% and 1.29%) | r19e |
-| DRC, LVS, antennas | clean | signoff: DRC passes (0 violations; 58,412 markers in 18 rules that stock blocks break too), LVS passes; antennas: the kit has no antenna rules | r19e |
-| Electrical | Liberty's slew and capacitance limits, a buffer at every port | signoff: 25 pins over the slew limit at SS (worst 0.327 ns at offset tracker scan enable pins), 5 at FF (0.3208 ns), none at TT (r19 before the ECO round: 32; r17e: 67); capacitance met; every port buffered | r19e (signoff) |
-| Power | reported | 104.8 mW on signoff's workload at TT (61.7 internal, 23.9 switching, 17.5 of it in the clock network, 1.2 leakage; r15: 103.0 mW) | r19e |
+| Cells | about 50,000 placed; sign-off allows 1.5 times the limit file's 100,000 synthesized | 123,931 synthesized (114,793 logic cells, buffers and ties aside, in signoff's count), 140,739 placed after the ECO round (signoff), with 3,586 scan branch buffers and 499 hold buffers at the tree and 358 at global routing | r24 |
+| SLVT share | at most 32% of cells | 11.3% of 140,739 cells (vt_share) | r24 |
+| Broadcast and stall fanout | at most 32 loads a register after placement | passed (chain_fanout) after placement and again on the final database | r24 |
+| Scan chains | 17, chain 16 on `clk_ring`, lengths within 10% | 17 chains: 1,009 or 1,010 flip-flops on `clk_core`, 1,021 on `clk_ring`, 1.2% apart; each traced from `scan_in` to its gated `scan_out` (floorplan_check on the final database) | r24 |
+| Coverage | 90% of lines and branches | 99.463% of lines (2,223 of 2,235), 99.349% of branches (1,220 of 1,228), no exclusion | r24 (signoff), CI |
+| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20, 3 survivors (below) | r24 (signoff), CI |
+| Bench on RTL | every run bit-exact against the model | 11 of 11 runs pass, and all 11 again on the synthesized and final netlists (gatesim) | r24 (signoff), CI |
+| Setup and hold at SS and FF, both modes | no negative slack | met in signoff, extracted, after the ECO round: setup +6.2 ps (func, SS, estimate output `gen_stream[0].phase[49]`), +29.3 ps in shift; hold +20.4 ps at SS, +12.6 ps at TT and +1.6 ps at FF (estimate output `skid_data[115]`), the same in shift. Before the round, extracted: -42.8 ps and -3.2 ps at FF. Figures on paths to and from the SRAMs are estimates, resting on their typical-only Liberty view | r24 (signoff) |
+| Static IR drop | 3% per rail; the block's own budget 1.5% | signoff: VDD 1.27%, VSS 0.98%, both within the block's own budget (r19e: 1.28% and 0.98%) | r24 |
+| DRC, LVS, antennas | clean | signoff: DRC passes (0 violations; 58,021 markers in rules that stock blocks break too), LVS passes (0 opens of 140,733 nets, 0 shorts); the routing check finds 1 M3 corner spacing violation (open); antennas: the kit has no antenna rules | r24 |
+| Electrical | Liberty's slew and capacitance limits, a buffer at every port | signoff: 7 pins over the slew limit at SS in both modes (worst 0.3249 ns at offset tracker scan enable pins), none at TT or FF (r19e: 25 at SS, 5 at FF); capacitance met; every port buffered | r24 (signoff) |
+| Power | reported | 106.0 mW on signoff's workload at TT (62.4 internal, 24.5 switching, 17.6 of it in the clock network, 1.2 leakage; r19e: 104.8 mW) | r24 |
 
 ## Status
 
@@ -92,8 +90,8 @@ Closed, with the run that shows it:
   carry-sum and adding_x checks) in the assertion bench instead, which also fails on two broken RTL patches.
 - Directed run for design review case C2 (`settings_full`): three slots are in flight with the output held when the
   third slot's tracker update lands, the fourth descriptor waits, and all four slots are bit-exact (CI).
-- Coverage (CI): 99.5% of lines and 99.3% of branches, with no exclusion.
-- Mutants (CI): 28 of 30 and 19 of 20 caught. The three survivors are listed below.
+- Coverage (CI and r24's whole sign-off run): 99.5% of lines and 99.3% of branches, with no exclusion.
+- Mutants (CI and r24's whole sign-off run): 28 of 30 and 19 of 20 caught. The three survivors are listed below.
 - Constraints of both modes; `signoff --early` passes on the placed and stitched database of run r05 (sdc 23/23,
   constrained 19/19, exceptions 3/3, taps).
 - Flow through detailed placement with the designed floorplan, power grid, scan swap and scan stitching (17 chains,
@@ -105,14 +103,18 @@ Closed, with the run that shows it:
   r08), with the SRAM clocks on buffers of their own and a clock report of each clock's insertion delay and skew,
   the port-path registers against the mean, each SRAM's arrival with its inputs' worst hold at FF, and utilization
   (`scripts/flow/clock_report.tcl`, written after the tree by `make cts`).
-- The whole `signoff run` of both modes on run r19e's final database (r19 after its ECO round; 35 minutes at 10
-  jobs), recorded in `runs/signoff.csv`: 25 checks pass, among them lock, design, bench, coverage, mutants, size,
-  gatesim, equiv, rtl, structure, crossings, placement, macros, grid, routing, DRC, LVS, IR, power, corners,
-  parasitics, sdc, constrained, exceptions, electrical's capacitance and port buffers, and hold at every corner;
-  setup, clocks and slew stay open (Open, below).
-  Excerpts in runs/r19_scan_branches_local_gates.rst; r10's earlier whole run in runs/r10_first_full_pass.rst.
+- The whole `signoff run` of both modes on run r24's final database (38 minutes at 10 jobs), recorded in
+  `runs/signoff.csv`: 24 checks pass, among them lock, design, bench, coverage, mutants, size, gatesim, equiv, rtl,
+  structure, crossings, placement, macros, grid, DRC, LVS, IR, power, corners, parasitics, sdc, constrained,
+  exceptions and goals, and setup and hold are met at every corner in both modes. Routing (one M3 corner spacing
+  violation), clocks and electrical slew stay open (Open, below). Excerpts in runs/r24_ring_parser_rebuild.rst;
+  r19e's whole run, on the RTL before the ring parser mend, in runs/r19_scan_branches_local_gates.rst.
+- The flow from an empty build folder to the own scripts, by `make route`, `make eco` and `make signoff` in turn
+  (run r24, 12 threads): 2 h 44 min to detailed routing, 79 minutes for the ECO round and about an hour from there
+  through the final stage, the views and the whole sign-off run to the own scripts, about 4 h 45 min on this machine.
 - Own scripts (`make signoff` runs them after the sign-off command): the four-state reset simulation on the RTL, and on
-  the final databases of runs r19 and r19e scan shift through all 17 chains, the netlist latency simulation (lane latency and the
+  the final database of run r24 (as on r19 and r19e before) scan shift through all 17 chains, the netlist latency
+  simulation (lane latency and the
   pass-through's two cycles, cycle-exact against the RTL), chain fanout, SLVT share, stage slack on extracted
   parasitics, the floorplan and scan targets, and the clock report (insertion delay, skew, port registers, SRAM
   hold at FF, utilization).
@@ -123,17 +125,25 @@ Closed, with the run that shows it:
 - Timing repair stages: repair on global-route parasitics (`flow/global_route.tcl`) and a scripted ECO stage on the
   routed database with extracted parasitics read per corner (`make eco`, `flow/eco.tcl`), which `make final` reads.
   Its hold mend (`flow/eco_hold_mend.tcl`) was tried on OpenROAD's gcd example (43 buffers, hold -51.6 to +13.9 ps;
-  with the setup floor above every pin's slack it inserted nothing) and in run r23.
+  with the setup floor above every pin's slack it inserted nothing), in run r23, and in run r24's default round,
+  where the hold repair met the margin by itself and the mend had no pin to take.
 - RTL freeze at `eafd60a`, with the two changes above.
 
 Open (every sign-off miss stands in `signoff/pending` with its figure):
 
-- Sign-off: r19e's whole run leaves slack (setup only), clocks and electrical slew open; each miss stands in
-  `signoff/pending` with its figure.
-- Timing: setup -24.2 ps at SS at 5 endpoints between two copies of the estimate output's rotation gate (170 ps
-  apart on global routes, since with the 40 um reach one copy found no nearer tree net). Before the ECO round the
-  worst was lane 0's stage 5 to 6 path with its launch clock 117.5 ps after its capture clock. Copies of one gate
-  feed each other's registers, so they need one matched branch of their own rather than each its nearest net.
+- Sign-off: r24's whole run leaves routing, clocks and electrical slew open; each miss stands in `signoff/pending`
+  with its figure. The run's verdict read SIGNOFF FAIL because r19e's slack row was still pending and nothing failed
+  under it; that row is removed. `signoff run --only slack,clocks,electrical` with the new pending list is recorded in
+  runs/r24_ring_parser_rebuild.rst; the routing check (35 minutes) was not run again.
+- Routing: signoff's routing check finds one M3 corner spacing violation between two cells of lane 1
+  (`_07483_` and `_07488_`, at 171.459, 123.057 um) after the ECO round's routing, whose router reported none. The
+  ECO stage has no step yet that reroutes the nets at a marker of the routing check.
+- Clock tree: after r24's tree, `clock_port_balance` read 9 port registers outside the window at its own estimate,
+  but the clock report on the saved tree database reads 120 of the estimate output's 137, all early by up to
+  56.5 ps, behind leaf buffers that the script had moved onto leaf nets of the ungated tree; the cause of the
+  disagreement was not found. Sign-off reads 220 of 1,251 port registers outside at SS (r19e: 3), and clock slew
+  63.6 ps at TT on 7 pins (r19e: 120.2 ps on 26). The SRAM clocks came out 306.7 to 375.0 ps against a register mean
+  of 362.4 ps, so three SRAMs are not ahead of the mean as planned.
 - ECO stage: the round that routes every net again works (r19e: 69.5 minutes of routing at 46.6 GB, no violation;
   its repair estimate was 16 ps pessimistic). Routing the touched nets alone kept every other net's wires but took
   47.8 GB like a full routing and stopped after 36 minutes with DRT-1231 at a scan input, which the stage's retry did
@@ -166,44 +176,42 @@ Open (every sign-off miss stands in `signoff/pending` with its figure):
   its registers and whose routed wire to `working[120]` takes 96.0 ps at FF: that net reads 30.8 fF and 7.66 kohm extracted,
   against 18.0 fF and 2.15 kohm before the move, a detour of the router's). The clock corrections judged on
   estimates do not survive routing yet; where the detour runs was not read. `FLOW_ECO_CLOCK` is off again by
-  default; the default round is r19e's settings with the hold mend, not yet run.
-- Clock tree: 3 port registers outside the window in signoff (r17e: 93), but clock slew at TT of 120.2 ps on 26
-  pins (r17e: 76.9 ps on 21), at the coefficient path's staging registers, whose gate copy's leaf buffer stands 40 um
-  from them; register arrivals 250.0 to 466.9 ps at SS (r17e: 308.0 to 510.2).
-- Detailed routing: met (no violation after eight passes, 1 h 6 min on 14 threads), but at 47.9 GB, over the 40 GB
-  aim, with the machine's swap in use. At 8 threads (r20) the first two passes peaked at 42.5 and 44.7 GB, still
+  default; the default round, r19e's settings with the hold mend, ran in r24. The clock corrections
+  (`flow/eco_clock.tcl`, `FLOW_ECO_CLOCK=1`) stay in the tree outside the default round; they last ran at `90e4870`
+  (r23).
+- Detailed routing: met (r24: no violation after seven passes, 1 h 8 min on 12 threads), but at 46.2 GB, and 47.8 GB
+  in the ECO round's routing, over the 40 GB aim, with the machine's swap in use. At 8 threads (r20) the first two passes peaked at 42.5 and 44.7 GB, still
   over the aim, so fewer threads alone do not meet it. M2 holds 58% of the first pass's violations. Run r21 read
   the memory as it grows (runs/r21_route_memory_batches.rst): 4.4 GB before the routing passes, then 28 GB within
   the first of the four batches in which the router writes its windows back (about 820 windows of 7 x 7 routing
   cells a batch), and little after it. The peak follows the block's area, not the thread count, and the router
   has no setting for its batch size; a trial with another allocator was stopped by its watchdog before it gave a
   figure.
-- Electrical: 25 pins over the slew limit at SS after the ECO round (offset tracker scan enable pins, worst
-  0.327 ns against 0.32) and 5 at FF (0.3208 ns).
+- Electrical: 7 pins over the slew limit at SS after r24's ECO round (offset tracker scan enable pins, worst
+  0.3249 ns against 0.32), none at TT or FF (r19e: 25 at SS and 5 at FF).
 - Views read-back: the timing models' clock-to-output at the port registers reads up to 11.7 ps (SS) and 5.3 ps
   (FF) later than the block's own timing, so `make views-check` fails on r19 and r19e as on r10. Read on r19e: with
   extracted parasitics on a port's net, the block's own timing does not move until the outside load passes a few
   femtofarads (a ring output reads 322.1 ps from 0 to 4 fF, 325.6 ps at 5.76 fF), while the model grows from its
   first table point, about 2.6 ps a femtofarad; so at the constraints' 4 fF the block's own figure leaves the load
   out. How the timer combines the two is not settled; the check stays failing.
+- Snapshot after a short core reset: in a directed bench (not committed), a core reset of 1 to 8 `clk_core` cycles
+  that cut a configuration snapshot let the first slot after it write its settings entry 29 to 63 cycles after its
+  descriptor, the early ones because the new request completed against the cut handshake's acknowledge and took
+  the capture that the cut slot had asked for. From 16 cycles on, the figures were 43 to 49 as without a reset. The
+  bench has no case that checks the values such a slot uses, so whether that capture can miss a ring write that
+  the slot should see is not settled. The integration notes ask for a core reset of at least three cycles.
 - The design has about 123,000 cells against the plan's 50,000. Each filter lane alone is about 13,500 cells. Two
   lanes would come nearest 50,000 cells but miss the throughput goal, so the lane count stays at four.
-- `make signoff` has not yet run to its end as one command from a clean checkout. Run r20 (a fresh clone of
-  `9dbc6eb`, `make signoff`, the flow's pinned 8 threads) rebuilt r19's figures exactly through global routing and
-  the router's first two passes (setup -52.2 ps and hold -6.1 ps at global routing; 31,068 and 3,118 violations),
-  but on this machine, which spends twice the processor time of r19's for the same work, it needed 4 h 18 min up
-  to the end of the second pass and was still routing when the session's results were written: no verdict, no
-  whole wall time (runs/r20_clean_checkout_signoff.rst). r18 and r19, partly at 14 threads on a faster machine, took about 30
-  minutes from synthesis to the tree, 22 for global routing, 66 for detailed routing, 80 for the ECO round, 8 for
-  the final stage and 35 for the whole sign-off run: about 4 h 10 min. Run r21 (the same flow by its stage targets
-  at 14 threads, on a third machine of the same kind) took 108 minutes from synthesis to the end of global routing
-  and 2 h 53 min for detailed routing (41 and 63 minutes for its first two passes; no violation after eight, peak
-  46.1 GB), with the same figures as r19 at every stage; 14 threads
-  gain little over 8 there, and on machines of this speed `make signoff` needs well over the 5 h 30 min aim, with
-  the ECO round's routing of every net (70 minutes on r19e's faster machine) as the largest part that a repair of
-  the touched nets alone would save.
+- `make signoff` as one command from a clean checkout has not run on this machine kind. Run r24 ran its stage
+  targets in turn from an empty build folder in about 4 h 45 min at 12 threads (above), on a machine about 2.5 times
+  faster a core than r21's, where detailed routing alone took 2 h 53 min (runs/r21_route_memory_batches.rst). On
+  machines of r21's speed the whole flow needs well over the 5 h 30 min aim, with the ECO round's routing of every
+  net (65 minutes in r24) as the largest part that a repair of the touched nets alone would save.
+- Integration notes: their figures (insertion delays, port timing, views read-back) are still those of run r19e,
+  on the RTL before the ring parser mend; they are not yet regenerated from r24's views.
 
-Mutant survivors (signoff `mutants` on the RTL of `eafd60a`, and the same three in CI on `98fd35a`):
+Mutant survivors (signoff `mutants` in r24's whole run on the RTL of `be497e8`, the same three as on `eafd60a` and in CI):
 
 - `estimate_output.sv:356`, carry bit 3 of a rotation product stuck at 0: the bit is always 0 for every operand, as a
   Python copy of the product logic showed over all multiplicands; no test can catch it.
@@ -244,6 +252,12 @@ global placement took 28 min 15 s (global placement alone 13 min 6 s), the sign-
 assertion bench 3 min, and the checks on the placed database about 5 min side by side (flow tests 306 s,
 `signoff --early` 224 s). So CI misses the 20-minute aim here by the flow through global placement, which it
 needs for the checks on the placed database; no check was dropped to save time.
+
+CI passed in 20 min 33 s on a clean clone of commit `adc62c5` (`.ci/run`, empty HOME) on a later machine of the same
+kind, about 2.5 times faster a core (synthesis 4.3 minutes against 11.1 on run r21's machine), while run r24's global
+routing repair and the first minutes of its detailed routing shared it: the flow through global placement took
+17 min 40 s, the sign-off RTL checks 4 min 36 s, the assertion bench 1 min 52 s, and the checks on the placed database
+(flow tests 166 s, `signoff --early` 107 s) ran side by side after it. That time is not CI's own on an idle machine.
 
 CI also passed in 36 min 26 s on a clean clone of commit `13d4c08`, run beside the clean-checkout `make signoff`
 of the same flow (synthesis to the tree, 8 threads), so on a shared machine; that time is not CI's own.
