@@ -209,4 +209,8 @@ Against r19e, on the RTL before the mend:
 
 Own scripts on the final database: ``chain_fanout`` and ``vt_share`` pass, ``floorplan_check`` passes (17 chains,
 1,316 ports against the edge table), the four-state reset simulation passes on the RTL with both bad cases failing,
-and scan shift passes through all 17 chains.
+and scan shift passes through all 17 chains. The netlist latency simulation passes on the final netlist (workload:
+26,208 beats and 74,537 pass-through words cycle-exact against the RTL) with both bad cases failing. The views
+read-back fails as on r19e: 1,307 outputs' clock-to-output in the models reads later than the block's own timing,
+by up to 11.7 ps at SS and 5.3 ps at FF; its other steps pass. ``make signoff`` therefore ended with an error after
+62 minutes, having run every part.

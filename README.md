@@ -53,15 +53,15 @@ that RTL. Any further RTL change needs a reason from a report, a review row or a
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk_core` | 1228.8 MHz (813.8 ps) at SS, 0.63 V, 100 C | placed WNS -23.3 ps, TNS -0.36 ns, ideal clocks | r07 |
-| Placed slack within 5% of the period | WNS no worse than -41 ps after placement | met: -23.3 ps (-21.3 ps at global placement) | r07 |
+| Clock `clk_core` | 1228.8 MHz (813.8 ps) at SS, 0.63 V, 100 C | placed WNS -31.3 ps, TNS -0.65 ns, ideal clocks; met after the ECO round in signoff (+6.2 ps) | r24 |
+| Placed slack within 5% of the period | WNS no worse than -41 ps after placement | met: -31.3 ps (-31.5 ps at global placement; r07: -23.3 ps) | r24 |
 | Slack after the clock tree | no negative slack at sign-off | setup -4.2 ps (estimate output and pilot intake, TNS -0.05 ns), hold -21.5 ps (placement parasitics; the tree's hold repair stopped at lane 3, RSZ-0064); at global routing after its repair -38.6 ps and +0.4 ps (r19: -52.2 ps and -6.1 ps) | r24 |
 | SRAM clocks | set early at SS, SRAM input hold checked at FF | extracted after the ECO round: 306.7 to 375.0 ps at SS against a register mean of 362.4 ps, so three SRAMs (coefficient bank, estimate buffer 1, window 1) are not ahead of the mean as planned; every SRAM input meets hold at FF (worst +5.8 ps, window 0; an estimate, since the SRAMs' Liberty view is typical-only with a flat 50 ps setup and hold, loaded at SS and FF). r19e: 296.1 to 321.0 ps | r24 (`clock_report.tcl`) |
 | Port registers near the clock mean | within 5% of the period (40.7 ps) of the mean register arrival | signoff: 220 of 1,251 port registers outside at SS, worst -101.4 ps (lane 3 `stage6_accumulators[39]`), 127 at TT, 1 at FF; own clock report, extracted: 119 of the estimate output's 137 and 169 of the pass-through's 1,028, all but a few early. Clock slew 63.6 ps at TT on 7 pins against 60 ps (r19e: 3 port registers outside, slew 120.2 ps on 26 pins) | r24 (signoff) |
 | Global routing | no overflow | 0 overflow, 1.214 m of wire after the stage's repair (54 minutes, most of it hold repair of 1,925 endpoints) | r24 |
 | Detailed routing | no violation | met: 0 after 7 passes (30,575, 3,215, 1,977, 40, 4, 4, 0), 1 h 8 min and 46.2 GB on 12 threads; after the ECO round 0 after 7 passes in 1 h 5 min, 47.8 GB (r19: 8 passes, 1 h 6 min, 47.9 GB at 14 threads); signoff's routing check: 0 opens, 0 shorts, but 1 M3 corner spacing violation in `gen_lane[1]` that the router did not report (open) | r24 |
 | Lane latency | at most 13 cycles, equal for every lane | 12 cycles, asserted in the RTL; CI runs the assertions at 2, 4 and 6 lanes | bench, CI |
-| Pass-through latency | exactly 2 cycles | 2 cycles on every cycle of the pass_through run, and on the routed netlist, cycle-exact against the RTL | bench, `make netlist-latency` on r15 |
+| Pass-through latency | exactly 2 cycles | 2 cycles on every cycle of the pass_through run, and on the final netlist, cycle-exact against the RTL (74,537 words of the workload case, 0 mismatches) | bench, `make netlist-latency` on r24 |
 | Throughput, 273-PRB slot | at most 110,000 cycles at four lanes | 105,238 cycles (bench_slot_cycles) | bench |
 | Throughput at 2 and 6 lanes | scales inversely | 210,069 and 79,030 cycles; all nine runs pass at 2, 4 and 6 lanes with the RTL assertions on | `make bench-lanes` |
 | Intake rate, lanes idle | one pilot a cycle | 1000 per mille | bench |
@@ -110,8 +110,9 @@ Closed, with the run that shows it:
   violation), clocks and electrical slew stay open (Open, below). Excerpts in runs/r24_ring_parser_rebuild.rst;
   r19e's whole run, on the RTL before the ring parser mend, in runs/r19_scan_branches_local_gates.rst.
 - The flow from an empty build folder to the own scripts, by `make route`, `make eco` and `make signoff` in turn
-  (run r24, 12 threads): 2 h 44 min to detailed routing, 79 minutes for the ECO round and about an hour from there
-  through the final stage, the views and the whole sign-off run to the own scripts, about 4 h 45 min on this machine.
+  (run r24, 12 threads): 2 h 44 min to detailed routing, 79 minutes for the ECO round and 62 minutes from there
+  through the final stage, the views, the whole sign-off run and the own scripts, 5 h 5 min on this machine.
+  `make signoff` ends with an error there, because the views read-back fails (Open).
 - Own scripts (`make signoff` runs them after the sign-off command): the four-state reset simulation on the RTL, and on
   the final database of run r24 (as on r19 and r19e before) scan shift through all 17 chains, the netlist latency
   simulation (lane latency and the
@@ -119,7 +120,7 @@ Closed, with the run that shows it:
   parasitics, the floorplan and scan targets, and the clock report (insertion delay, skew, port registers, SRAM
   hold at FF, utilization).
 - Hand-off views (`make views`, one OpenROAD session a corner, without input drivers) and their read-back
-  (`make views-check`): on runs r19 and r19e the abstract's size, all 1,316 RTL port bits on the abstract and both timing
+  (`make views-check`): on runs r19, r19e and r24 the abstract's size, all 1,316 RTL port bits on the abstract and both timing
   models, and the models' setup and hold at the port registers (equal to the block's own timing) pass; see Open
   for clock-to-output. The integration notes (`doc/integration.rst`) carry r19e's figures.
 - Timing repair stages: repair on global-route parasitics (`flow/global_route.tcl`) and a scripted ECO stage on the
@@ -190,7 +191,8 @@ Open (every sign-off miss stands in `signoff/pending` with its figure):
 - Electrical: 7 pins over the slew limit at SS after r24's ECO round (offset tracker scan enable pins, worst
   0.3249 ns against 0.32), none at TT or FF (r19e: 25 at SS and 5 at FF).
 - Views read-back: the timing models' clock-to-output at the port registers reads up to 11.7 ps (SS) and 5.3 ps
-  (FF) later than the block's own timing, so `make views-check` fails on r19 and r19e as on r10. Read on r19e: with
+  (FF) later than the block's own timing, so `make views-check` fails on r19, r19e and r24 as on r10 (r24: 654
+  outputs at SS and 653 at FF, the same 11.7 and 5.3 ps at worst). Read on r19e: with
   extracted parasitics on a port's net, the block's own timing does not move until the outside load passes a few
   femtofarads (a ring output reads 322.1 ps from 0 to 4 fF, 325.6 ps at 5.76 fF), while the model grows from its
   first table point, about 2.6 ps a femtofarad; so at the constraints' 4 fF the block's own figure leaves the load
@@ -204,7 +206,7 @@ Open (every sign-off miss stands in `signoff/pending` with its figure):
 - The design has about 123,000 cells against the plan's 50,000. Each filter lane alone is about 13,500 cells. Two
   lanes would come nearest 50,000 cells but miss the throughput goal, so the lane count stays at four.
 - `make signoff` as one command from a clean checkout has not run on this machine kind. Run r24 ran its stage
-  targets in turn from an empty build folder in about 4 h 45 min at 12 threads (above), on a machine about 2.5 times
+  targets in turn from an empty build folder in 5 h 5 min at 12 threads (above), on a machine about 2.5 times
   faster a core than r21's, where detailed routing alone took 2 h 53 min (runs/r21_route_memory_batches.rst). On
   machines of r21's speed the whole flow needs well over the 5 h 30 min aim, with the ECO round's routing of every
   net (65 minutes in r24) as the largest part that a repair of the touched nets alone would save.
