@@ -214,3 +214,16 @@ and scan shift passes through all 17 chains. The netlist latency simulation pass
 read-back fails as on r19e: 1,307 outputs' clock-to-output in the models reads later than the block's own timing,
 by up to 11.7 ps at SS and 5.3 ps at FF; its other steps pass. ``make signoff`` therefore ended with an error after
 62 minutes, having run every part.
+
+With r19e's slack row removed and the new rows in ``signoff/pending``, ``signoff run signoff/hanoi_chest.toml -j 4
+--only slack,clocks,electrical --out build/signoff/pending_check`` on the same final database read::
+
+    OPEN  electrical   11 of 13 items passed, 398 s
+    PASS  slack        36 of 36 items passed, 398 s
+    OPEN  clocks       11 of 16 items passed, 1337 s
+    SIGNOFF PARTIAL hanoi_chest (not signed off): 1 passed; open: clocks, electrical
+
+The routing check (35 minutes in the whole run) was not run again with its new pending row.
+
+Not checked in this run: the cause of ``clock_port_balance``'s low count, a repair of the routing check's marker,
+and the integration notes' figures, which still come from r19e's views.

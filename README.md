@@ -134,8 +134,9 @@ Open (every sign-off miss stands in `signoff/pending` with its figure):
 
 - Sign-off: r24's whole run leaves routing, clocks and electrical slew open; each miss stands in `signoff/pending`
   with its figure. The run's verdict read SIGNOFF FAIL because r19e's slack row was still pending and nothing failed
-  under it; that row is removed. `signoff run --only slack,clocks,electrical` with the new pending list is recorded in
-  runs/r24_ring_parser_rebuild.rst; the routing check (35 minutes) was not run again.
+  under it; that row is removed. `signoff run --only slack,clocks,electrical` with the new pending list then read
+  slack PASS (36 of 36) and clocks and electrical OPEN (runs/r24_ring_parser_rebuild.rst); the routing check
+  (35 minutes) was not run again.
 - Routing: signoff's routing check finds one M3 corner spacing violation between two cells of lane 1
   (`_07483_` and `_07488_`, at 171.459, 123.057 um) after the ECO round's routing, whose router reported none. The
   ECO stage has no step yet that reroutes the nets at a marker of the routing check.
