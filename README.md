@@ -249,15 +249,17 @@ checks on the placed database added about 3 minutes (supply 3 s, flow checks 59 
 bad inputs 193 s, side by side). No check was weakened to save time; the flow through global placement remains the
 part that sets CI's time.
 
-On the present machine kind, which spends about twice the processor time for the same flow work, CI passed in
+On an earlier machine of this kind, which spent about twice the processor time for the same flow work, CI passed in
 33 min 33 s on a clean clone of commit `e501b5e` (`.ci/run`, empty HOME, machine otherwise idle): the flow through
 global placement took 28 min 15 s (global placement alone 13 min 6 s), the sign-off RTL checks 6 min, the
 assertion bench 3 min, and the checks on the placed database about 5 min side by side (flow tests 306 s,
-`signoff --early` 224 s). So CI misses the 20-minute aim here by the flow through global placement, which it
+`signoff --early` 224 s). So CI missed the 20-minute aim on that machine by the flow through global placement, which it
 needs for the checks on the placed database; no check was dropped to save time.
 
-CI passed in 20 min 33 s on a clean clone of commit `adc62c5` (`.ci/run`, empty HOME) on a later machine of the same
-kind, about 2.5 times faster a core (synthesis 4.3 minutes against 11.1 on run r21's machine), while run r24's global
+CI passed in 18 min 33 s on a clean clone of commit `77a7309` (`.ci/run`, empty HOME) on the present machine, with
+only the last minutes of a `signoff --only slack,clocks,electrical` run beside it, within the 20-minute aim. It also
+passed in 20 min 33 s on a clean clone of commit `adc62c5` on this machine, which is of the same kind as r21's but
+about 2.5 times faster a core (synthesis 4.3 minutes against 11.1 on run r21's machine), while run r24's global
 routing repair and the first minutes of its detailed routing shared it: the flow through global placement took
 17 min 40 s, the sign-off RTL checks 4 min 36 s, the assertion bench 1 min 52 s, and the checks on the placed database
 (flow tests 166 s, `signoff --early` 107 s) ran side by side after it. That time is not CI's own on an idle machine.
