@@ -555,8 +555,8 @@ Coefficient writes and busy tables
 A table is busy while any slot in flight selects it, from the writing of that slot's settings entry until its last
 estimate is written into an estimate buffer. At the rated clocks the entry is written 43 to 49 ``clk_core`` cycles
 after the descriptor's transfer, while the configuration snapshot crosses to ``clk_ring`` and back, and at most 51
-cycles after it with the crossing paths at their constraint limit. A ring reset during the snapshot, or a core reset
-of fewer than 20 cycles that cuts one, delays the entry further. A coefficient write to a busy table is refused and
+cycles after it with the crossing paths at their constraint limit. A ring reset during the snapshot delays the entry,
+and a core reset of fewer than 20 cycles that cuts one can move the next slot's entry earlier or later. A coefficient write to a busy table is refused and
 sets ``table_busy_refused``. A write to a free table is written into the bank in a cycle in which the lanes do not
 read it. The ring refuses a coefficient write while the core is in reset or while its previous coefficient write is
 still pending, and sets ``core_write_refused``. The core answers a coefficient write within 8 ``clk_ring`` cycles of

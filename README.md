@@ -198,12 +198,6 @@ Open (every sign-off miss stands in `signoff/pending` with its figure):
   femtofarads (a ring output reads 322.1 ps from 0 to 4 fF, 325.6 ps at 5.76 fF), while the model grows from its
   first table point, about 2.6 ps a femtofarad; so at the constraints' 4 fF the block's own figure leaves the load
   out. How the timer combines the two is not settled; the check stays failing.
-- Snapshot after a short core reset: in a directed bench (not committed), a core reset of 1 to 8 `clk_core` cycles
-  that cut a configuration snapshot let the first slot after it write its settings entry 29 to 63 cycles after its
-  descriptor, the early ones because the new request completed against the cut handshake's acknowledge and took
-  the capture that the cut slot had asked for. From 16 cycles on, the figures were 43 to 49 as without a reset. The
-  bench has no case that checks the values such a slot uses, so whether that capture can miss a ring write that
-  the slot should see is not settled. The integration notes ask for a core reset of at least three cycles.
 - The design has about 123,000 cells against the plan's 50,000. Each filter lane alone is about 13,500 cells. Two
   lanes would come nearest 50,000 cells but miss the throughput goal, so the lane count stays at four.
 - `make signoff` as one command from a clean checkout has not run on this machine kind. Run r24 ran its stage
