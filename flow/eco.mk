@@ -2,22 +2,30 @@
 
 # Repair rounds on the routed database, each in its own session
 # Settings given as a list hold one word for each round.
-# One round is the default, with run r19e's settings, which the sign-off figures come from: no clock corrections and
-# no slew margin, repair, the hold mend (flow/eco_hold_mend.tcl, new since r19e and not yet run with these
-# settings; r19e ended with hold met at every corner), and every net routed again. The clock corrections of flow/eco_clock.tcl with a 5% slew margin
-# (FLOW_ECO_CLOCK=1 FLOW_ECO_SLEW_MARGIN=5) routed clean as a first round on run r23, but extracted at setup
-# -101.9 ps and hold -107.4 ps against r19e's -24.2 ps and +1.0 ps (runs/r23_eco_clock_all_nets.rst).
-FLOW_ECO_ROUNDS ?= 1
+# Round 1 has run r19e's settings: no clock corrections and no slew margin, repair, the hold mend
+# (flow/eco_hold_mend.tcl), and every net routed again. Round 2 moves the groups of port registers that lie outside
+# sign-off's window about the mean clock arrival, by their gate or leaf buffer, and then single port registers
+# (flow/eco_clock.tcl, rules groups and registers), repairs with a 5% slew margin and routes every net again.
+# The clock corrections leaves and gates with a 5% slew margin (FLOW_ECO_CLOCK=1 FLOW_ECO_SLEW_MARGIN=5) routed clean
+# as a first round on run r23, but extracted at setup -101.9 ps and hold -107.4 ps against r19e's -24.2 ps and
+# +1.0 ps (runs/r23_eco_clock_all_nets.rst).
+# FLOW_ECO_FIRST starts at a later round, from the saved result of the round before it. FLOW_ECO_MARKERS names a copy
+# of the sign-off routing check's routing/violations.txt on the first round's input: that round draws the named
+# nets anew (with FLOW_ECO_REROUTE = all it draws every net anew anyway).
+FLOW_ECO_ROUNDS ?= 2
+FLOW_ECO_FIRST ?= 1
+FLOW_ECO_MARKERS ?=
 FLOW_ECO_SETUP_MOVES ?= unbuffer,vt_swap,sizeup,swap,buffer
 FLOW_ECO_HOLD ?= 1
 # Setup margin of both repairs (ps); the hold margin is the flow's HOLD_SLACK_MARGIN
 FLOW_ECO_SETUP_MARGIN ?= 20
 # Margin below the slew and capacitance limits (percent), for each round
 FLOW_ECO_SLEW_MARGIN ?= 0 5
-# Clock corrections on the extracted timing (flow/eco_clock.tcl), for each round, and the slew at the slow corner
-# above which a leaf buffer moves to its registers (ps): sign-off's limit is 60 ps at TT, and on run r19e the flow's
-# extraction read some of the clock pins that sign-off found at 67 to 69 ps under 60
-FLOW_ECO_CLOCK ?= 0 1
+# Clock corrections on the extracted timing (flow/eco_clock.tcl), for each round: 0, 1 (leaves, gates and
+# registers) or a comma-separated list of rules; and the slew at the slow corner above which a leaf buffer moves to
+# its registers (ps): sign-off's limit is 60 ps at TT, and on run r19e the flow's extraction read some of the clock
+# pins that sign-off found at 67 to 69 ps under 60
+FLOW_ECO_CLOCK ?= 0 groups,registers
 FLOW_ECO_CLOCK_SLEW ?= 50
 # Surplus hold buffers off setup-critical paths first (flow/eco_unhold.tcl), keeping this much hold (ps)
 FLOW_ECO_UNHOLD ?= 1
@@ -36,13 +44,14 @@ FLOW_ECO_HOLD_MEND_SETUP ?= 40
 FLOW_ECO_REROUTE ?= all all
 FLOW_ECO_NEIGHBOUR_PINS ?= 40
 FLOW_ECO_REPORT := $(FLOW_CHECKS)/eco_timing.txt
+FLOW_ECO_MARKERS_FILE := $(if $(FLOW_ECO_MARKERS),$(abspath $(FLOW_ECO_MARKERS)))
 
 .PHONY: eco
 
 $(FLOW_STAMPS)/eco: FORCE
 	@mkdir -p $(FLOW_WORK)
-	@printf 'FLOW_ECO_ROUNDS=%s\nFLOW_ECO_SETUP_MOVES=%s\nFLOW_ECO_HOLD=%s\nFLOW_ECO_PORT_BUFFER=%s\nFLOW_ECO_REROUTE=%s\nDETAILED_ROUTE_END_ITERATION=%s\nFLOW_ECO_SETUP_MARGIN=%s\nFLOW_ECO_UNHOLD=%s\nFLOW_ECO_UNHOLD_HOLD_MARGIN=%s\nFLOW_ECO_SLEW_MARGIN=%s\nFLOW_ECO_CLOCK=%s\nFLOW_ECO_CLOCK_SLEW=%s\nFLOW_ECO_NEIGHBOUR_PINS=%s\nFLOW_ECO_HOLD_MEND=%s %s %s\n' \
-	  $(FLOW_ECO_ROUNDS) $(FLOW_ECO_SETUP_MOVES) $(FLOW_ECO_HOLD) $(FLOW_ECO_PORT_BUFFER) "$(FLOW_ECO_REROUTE)" \
+	@printf 'FLOW_ECO_FIRST=%s\nFLOW_ECO_MARKERS=%s\nFLOW_ECO_ROUNDS=%s\nFLOW_ECO_SETUP_MOVES=%s\nFLOW_ECO_HOLD=%s\nFLOW_ECO_PORT_BUFFER=%s\nFLOW_ECO_REROUTE=%s\nDETAILED_ROUTE_END_ITERATION=%s\nFLOW_ECO_SETUP_MARGIN=%s\nFLOW_ECO_UNHOLD=%s\nFLOW_ECO_UNHOLD_HOLD_MARGIN=%s\nFLOW_ECO_SLEW_MARGIN=%s\nFLOW_ECO_CLOCK=%s\nFLOW_ECO_CLOCK_SLEW=%s\nFLOW_ECO_NEIGHBOUR_PINS=%s\nFLOW_ECO_HOLD_MEND=%s %s %s\n' \
+	  $(FLOW_ECO_FIRST) "$(FLOW_ECO_MARKERS_FILE)" $(FLOW_ECO_ROUNDS) $(FLOW_ECO_SETUP_MOVES) $(FLOW_ECO_HOLD) $(FLOW_ECO_PORT_BUFFER) "$(FLOW_ECO_REROUTE)" \
 	  $(FLOW_ROUTE_PASSES) $(FLOW_ECO_SETUP_MARGIN) $(FLOW_ECO_UNHOLD) $(FLOW_ECO_UNHOLD_HOLD_MARGIN) \
 	  "$(FLOW_ECO_SLEW_MARGIN)" "$(FLOW_ECO_CLOCK)" $(FLOW_ECO_CLOCK_SLEW) $(FLOW_ECO_NEIGHBOUR_PINS) \
 	  $(FLOW_ECO_HOLD_MEND_CELL) $(FLOW_ECO_HOLD_MEND_LIMIT) $(FLOW_ECO_HOLD_MEND_SETUP) \
@@ -50,7 +59,8 @@ $(FLOW_STAMPS)/eco: FORCE
 	@$(FLOW_STAMP) $@ $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/eco_unhold.tcl $(FLOW_ROOT)/flow/eco_extract.tcl \
 	  $(FLOW_ROOT)/flow/eco_hold_mend.tcl \
 	  $(FLOW_ROOT)/flow/eco_clock.tcl $(FLOW_ROOT)/flow/clock_procs.tcl $(FLOW_ROOT)/flow/spef_drop.py \
-	  $(FLOW_ROOT)/scripts/flow/eco_report.py $(FLOW_ROOT)/constraints/flow.sdc $(FLOW_WORK)/eco_settings.txt
+	  $(FLOW_ROOT)/scripts/flow/eco_report.py $(FLOW_ROOT)/constraints/flow.sdc $(FLOW_WORK)/eco_settings.txt \
+	  $(FLOW_ECO_MARKERS_FILE)
 
 eco: $(FLOW_RESULTS)/5_4_eco.odb
 
@@ -60,8 +70,10 @@ eco: $(FLOW_RESULTS)/5_4_eco.odb
 $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/eco
 	mkdir -p $(FLOW_CHECKS)
 	rm -f $(FLOW_ECO_REPORT) $@
-	input=5_route; \
-	for round in $$(seq $(FLOW_ECO_ROUNDS)); do \
+	input=$$(if [ $(FLOW_ECO_FIRST) = 1 ]; then echo 5_route; else echo 5_4_eco_$$(($(FLOW_ECO_FIRST) - 1)); fi); \
+	test -f $(FLOW_RESULTS)/$$input.odb || { echo "eco: no $$input.odb to start round $(FLOW_ECO_FIRST) from"; exit 1; }; \
+	markers="$(FLOW_ECO_MARKERS_FILE)"; \
+	for round in $$(seq $(FLOW_ECO_FIRST) $(FLOW_ECO_ROUNDS)); do \
 	  ECO_INPUT=$$input ECO_SPEF=$(FLOW_WORK)/objects/asap7/hanoi_chest/base/$$input.spef \
 	    $(FLOW_ORFS) RUN_LOG_NAME_STEM=5_4_eco_$${round}_extract run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_extract.tcl \
 	    || exit 1; \
@@ -71,7 +83,7 @@ $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/eco
 	    ECO_REROUTE=$$(echo $(FLOW_ECO_REROUTE) | cut -d' ' -f$$round) \
 	    ECO_SLEW_MARGIN=$$(echo $(FLOW_ECO_SLEW_MARGIN) | cut -d' ' -f$$round) \
 	    ECO_CLOCK=$$(echo $(FLOW_ECO_CLOCK) | cut -d' ' -f$$round) ECO_CLOCK_SLEW=$(FLOW_ECO_CLOCK_SLEW) \
-	    ECO_NEIGHBOUR_PINS=$(FLOW_ECO_NEIGHBOUR_PINS) \
+	    ECO_NEIGHBOUR_PINS=$(FLOW_ECO_NEIGHBOUR_PINS) ECO_MARKERS="$$markers" \
 	    ECO_HOLD_MEND_CELL=$(FLOW_ECO_HOLD_MEND_CELL) ECO_HOLD_MEND_LIMIT=$(FLOW_ECO_HOLD_MEND_LIMIT) \
 	    ECO_HOLD_MEND_SETUP=$(FLOW_ECO_HOLD_MEND_SETUP) \
 	    ECO_SETUP_MARGIN=$(FLOW_ECO_SETUP_MARGIN) ECO_UNHOLD=$(FLOW_ECO_UNHOLD) \
@@ -79,7 +91,8 @@ $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/eco
 	    DETAILED_ROUTE_END_ITERATION=$(FLOW_ROUTE_PASSES) \
 	    $(FLOW_ORFS) RUN_LOG_NAME_STEM=5_4_eco_$$round run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl || exit 1; \
 	  input=5_4_eco_$$round; \
+	  markers=; \
 	done; \
 	cp $(FLOW_RESULTS)/$$input.sdc $(FLOW_RESULTS)/5_4_eco.sdc; \
 	cp $(FLOW_RESULTS)/$$input.odb $@
-	python3 $(FLOW_ROOT)/scripts/flow/eco_report.py $(FLOW_ECO_REPORT) $(FLOW_ECO_ROUNDS) || { rm -f $@; exit 1; }
+	python3 $(FLOW_ROOT)/scripts/flow/eco_report.py $(FLOW_ECO_REPORT) $(FLOW_ECO_ROUNDS) $(FLOW_ECO_FIRST) || { rm -f $@; exit 1; }

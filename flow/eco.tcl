@@ -128,7 +128,8 @@ set pins_before [net_pins]
 # They come before the estimates: the estimator tracks every change made after it, and the next repair stopped with
 # EST-0104 ("inconsistent parasitics state") when the corrections followed it. The rules time the block on the
 # extracted parasitics alone; the changed nets are then estimated, below, from their global routes.
-if {$::env(ECO_CLOCK)} {
+set clock_on [expr {$::env(ECO_CLOCK) ni {0 ""}}]
+if {$clock_on} {
   read_extracted $::env(ECO_INPUT_SPEF)
   report_slack before
   step_done read_input
@@ -139,7 +140,7 @@ if {$::env(ECO_CLOCK)} {
 # the input's SPEF with their estimates from the estimator's SPEF of each corner (flow/spef_drop.py). Run r21's round,
 # which read the input's SPEF without those nets, timed them with no wire and read setup -114.9 ps after the
 # corrections; its repair worked on that figure.
-if {$::env(ECO_CLOCK) && $clock_changes > 0} {
+if {$clock_on && $clock_changes > 0} {
   set estimate_spef $::env(OBJECTS_DIR)/$::env(ECO_OUTPUT)_estimate.spef
   estimate_parasitics -global_routing -spef_file $estimate_spef
   set input_spef $::env(OBJECTS_DIR)/$::env(ECO_OUTPUT)_input_@CORNER@.spef
@@ -160,7 +161,7 @@ if {$::env(ECO_CLOCK) && $clock_changes > 0} {
   estimate_parasitics -global_routing
   read_extracted $::env(ECO_INPUT_SPEF)
 }
-if {!$::env(ECO_CLOCK)} {
+if {!$clock_on} {
   report_slack before
   step_done read_input
 } else {
@@ -329,6 +330,32 @@ foreach line [split [read $stream] "\n"] {
   }
 }
 close $stream
+# The sign-off routing check's markers on the input (ECO_MARKERS, a copy of its routing/violations.txt), whose
+# nets are drawn anew in the same way
+# The router's own check after a round can miss a marker that sign-off's finds: run r24's ECO round ended with
+# none, and sign-off read one M3 corner spacing violation between two nets of lane 1. A line that does not parse
+# stops the round.
+set markers 0
+if {$::env(ECO_MARKERS) ne ""} {
+  set stream [open $::env(ECO_MARKERS)]
+  foreach line [split [read $stream] "\n"] {
+    if {[string trim $line] eq "" || [string match "#*" $line]} {
+      continue
+    }
+    if {![regexp {^([^:]+): (\S+) and (\S+) at (-?[0-9.]+) (-?[0-9.]+) um$} $line -> rule first second x y]} {
+      error "eco: marker line not understood: $line"
+    }
+    incr markers
+    foreach name [list $first $second] {
+      lappend named [string map {[ \\[ ] \\]} $name]
+    }
+    puts $report [format "round %d marker %s %s %s at %s %s um" $round [string map {" " _} $rule] $first $second $x $y]
+  }
+  close $stream
+  if {$markers == 0} {
+    error "eco: no marker in $::env(ECO_MARKERS)"
+  }
+}
 foreach name [lsort -unique $named] {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
@@ -344,7 +371,7 @@ foreach name [lsort -unique $named] {
     lappend touched [$net getName]
   }
 }
-puts $report [format "round %d input_violations %d nets_named %d" $round $input_violations \
+puts $report [format "round %d input_violations %d markers %d nets_named %d" $round $input_violations $markers \
   [llength [lsort -unique $named]]]
 
 # Remove the wires of the nets of each new or changed cell's neighbours in its row, when only touched nets are routed

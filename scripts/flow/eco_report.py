@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 """Read the ECO stage's report and fail unless every round reported in full and added no routing violation.
 
-Usage: eco_report.py REPORT ROUNDS
+Usage: eco_report.py REPORT ROUNDS [FIRST]
 
-Each line of the report must have one of the forms that flow/eco.tcl writes. Every round must give its slack before
+The rounds FIRST (default 1) to ROUNDS are read. Each line of the report must have one of the forms that
+flow/eco.tcl writes. Every round must give its slack before
 repair, after repair and after routing at both corners, its input's violation count and its own; a round that
 ends with more routing violations than its input had fails. The sign-off run judges the violations that remain.
 """
@@ -15,7 +16,8 @@ SLACK = re.compile(r"^round (\d+) (before|clock|repaired|after) (slow|fast) setu
 FORMS = [
     re.compile(r"^round (\d+) step \S+ +\d+ s +\d+\.\d GB$"),
     re.compile(r"^round (\d+) ports_buffered (\d+)( \S+)*$"),
-    re.compile(r"^round (\d+) input_violations (\d+) nets_named (\d+)$"),
+    re.compile(r"^round (\d+) input_violations (\d+)(?: markers \d+)? nets_named (\d+)$"),
+    re.compile(r"^round (\d+) marker \S+ \S+ \S+ at -?\d+(\.\d+)? -?\d+(\.\d+)? um$"),
     re.compile(r"^round (\d+) cells_added (\d+) cells_changed (\d+) nets_rerouted (\d+)$"),
     re.compile(r"^round (\d+) routing_violations (\d+)$"),
     re.compile(r"^round (\d+) nets_rerouted_all (\d+)$"),
@@ -30,6 +32,10 @@ FORMS = [
     re.compile(r"^round (\d+) clock_register_kept \S+ arrival_ps -?\d+\.\d mean_ps -?\d+\.\d$"),
     re.compile(r"^round (\d+) clock_register_moved \S+ from \S+ to \S+ arrival_ps -?\d+\.\d to -?\d+\.\d "
                r"mean_ps -?\d+\.\d$"),
+    re.compile(r"^round (\d+) clock_group_kept (gate|leaf) \S+ registers \d+ deviation_ps [-+]\d+\.\d "
+               r"(no net in reach|best \S+ predicted_ps [-+]\d+\.\d)$"),
+    re.compile(r"^round (\d+) clock_group_moved (gate|leaf) \S+ registers \d+ deviation_ps [-+]\d+\.\d from \S+ "
+               r"to \S+ input_ps -?\d+\.\d need_ps -?\d+\.\d predicted_ps [-+]\d+\.\d$"),
     re.compile(r"^round (\d+) hold_mend \S+ hold_ps -?\d+\.\d to -?\d+\.\d setup_ps -?\d+\.\d$"),
     re.compile(r"^round (\d+) hold_mend_left \S+ hold_ps -?\d+\.\d reason (port|setup|limit|gain)$"),
     re.compile(r"^round (\d+) hold_mended (\d+) left (\d+)$"),
@@ -39,9 +45,10 @@ FORMS = [
 
 
 def main():
-    if len(sys.argv) != 3:
+    if len(sys.argv) not in (3, 4):
         sys.exit(__doc__)
     path, rounds = sys.argv[1], int(sys.argv[2])
+    first = int(sys.argv[3]) if len(sys.argv) == 4 else 1
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
@@ -66,7 +73,7 @@ def main():
             inputs[int(match[1])] = int(match[2])
         elif "routing_violations" in line:
             outputs[int(match[1])] = int(match[2])
-    for round_ in range(1, rounds + 1):
+    for round_ in range(first, rounds + 1):
         for when in ("before", "repaired", "after"):
             for corner in ("slow", "fast"):
                 if (round_, when, corner) not in slack:
@@ -84,7 +91,7 @@ def main():
     for corner in ("slow", "fast"):
         wns, tns, hold_wns, hold_tns = slack[(last, "after", corner)]
         print(f"eco_report: {corner} setup {wns:.1f} ps (total {tns:.1f}), hold {hold_wns:.1f} ps (total {hold_tns:.1f})")
-    print(f"eco_report: routing violations {outputs[last]} (input {inputs[1]})")
+    print(f"eco_report: routing violations {outputs[last]} (input {inputs[first]})")
     print("eco_report: PASS")
 
 
