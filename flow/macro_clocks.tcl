@@ -27,50 +27,27 @@ set macro_target [expr {[tcl::mathop::+ {*}$free] / [llength $free] - $macro_lea
 
 set macro_candidates [ungated_tree_nets $block]
 
-# Each SRAM gets a clock buffer of its own beside its clock pin
+# Each SRAM has a clock buffer of its own beside its clock pin (post_cts.tcl)
 # Hung on a tree net directly, the macro's pin and wire slowed that net: in a first trial three macros shared one
 # net and arrived 72 to 180 ps after its 342 ps. The buffer keeps the macro's load off the tree, and the passes below
 # correct each choice by the arrival measured at the pin.
-set macro_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-if {$macro_buffer eq "NULL"} {
-  error "macro_clocks: no BUFx12_ASAP7_75t_L"
-}
 set macro_buffer_delay 25.0
 set macro_tolerance 8.0
-set macro_buffers {}
-set index 0
-foreach entry $::hanoi_macro_clocks {
-  set name [lindex $entry 0]
-  set inst [$block findInst $name]
-  set pin [$inst findITerm clk]
-  lassign [pin_centre $pin] pin_x pin_y
-  # Outside the macro's edge that carries the pin
-  set box [$inst getBBox]
-  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
-    set x [expr {[$box xMin] - [$macro_buffer getWidth] - 3 * $units}]
-  } else {
-    set x [expr {[$box xMax] + 3 * $units}]
-  }
-  set core [$block getCoreArea]
-  set x [expr {max([$core xMin], min($x, [$core xMax] - [$macro_buffer getWidth]))}]
-  set buffer [odb::dbInst_create $block $macro_buffer "macro_clock_buffer_$index"]
-  $buffer setLocation $x [expr {$pin_y - [$macro_buffer getHeight] / 2}]
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block "macro_clock_net_$index"]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $pin disconnect
-  $pin connect $net
-  lassign [best_tree_net $macro_candidates $x $pin_y [expr {$macro_target - $macro_buffer_delay}] $macro_reach \
+set macro_buffers $::hanoi_macro_buffers
+if {[llength $macro_buffers] != 7} {
+  error "macro_clocks: [llength $macro_buffers] SRAM clock buffers, expected 7"
+}
+foreach entry $macro_buffers {
+  lassign $entry name buffer x y
+  lassign [best_tree_net $macro_candidates $x $y [expr {$macro_target - $macro_buffer_delay}] $macro_reach \
     $macro_wire_cost] best
   if {$best eq ""} {
     error "macro_clocks: no ungated clk_core tree net within reach of $name"
   }
-  [$buffer findITerm A] connect $best
-  lappend macro_buffers [list $name $buffer $x $pin_y]
-  incr index
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect $best
 }
-global_connect
 estimate_parasitics -placement
 
 # Correct each buffer's input net by the arrival measured at its macro
