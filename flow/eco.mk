@@ -5,7 +5,8 @@
 # Round 1 has run r19e's settings: no clock corrections and no slew margin, repair, the hold mend
 # (flow/eco_hold_mend.tcl), and every net routed again. Round 2 moves the groups of port registers that lie outside
 # sign-off's window about the mean clock arrival, by their gate or leaf buffer, and then single port registers
-# (flow/eco_clock.tcl, rules groups and registers), repairs with a 5% slew margin and routes every net again.
+# (flow/eco_clock.tcl, rules groups and registers), sizes up the scan enable leaf buffers whose scan inputs come
+# within 5% of the slew limit at SS, repairs and routes every net again.
 # The clock corrections leaves and gates with a 5% slew margin (FLOW_ECO_CLOCK=1 FLOW_ECO_SLEW_MARGIN=5) routed clean
 # as a first round on run r23, but extracted at setup -101.9 ps and hold -107.4 ps against r19e's -24.2 ps and
 # +1.0 ps (runs/r23_eco_clock_all_nets.rst).
@@ -20,7 +21,11 @@ FLOW_ECO_HOLD ?= 1
 # Setup margin of both repairs (ps); the hold margin is the flow's HOLD_SLACK_MARGIN
 FLOW_ECO_SETUP_MARGIN ?= 20
 # Margin below the slew and capacitance limits (percent), for each round
-FLOW_ECO_SLEW_MARGIN ?= 0 5
+# A 5% margin in round 2 on run r24 stopped repair_design on a scan enable leaf net (RSZ-0074), so the scan enable
+# leaf buffers get their own margin below the flip-flops' 320 ps limit, met by sizing up alone
+FLOW_ECO_SLEW_MARGIN ?= 0 0
+FLOW_ECO_ENABLE_MARGIN ?= 0 5
+FLOW_ECO_ENABLE_LIMIT ?= 320
 # Clock corrections on the extracted timing (flow/eco_clock.tcl), for each round: 0, 1 (leaves, gates and
 # registers) or a comma-separated list of rules; and the slew at the slow corner above which a leaf buffer moves to
 # its registers (ps): sign-off's limit is 60 ps at TT, and on run r19e the flow's extraction read some of the clock
@@ -50,11 +55,12 @@ FLOW_ECO_MARKERS_FILE := $(if $(FLOW_ECO_MARKERS),$(abspath $(FLOW_ECO_MARKERS))
 
 $(FLOW_STAMPS)/eco: FORCE
 	@mkdir -p $(FLOW_WORK)
-	@printf 'FLOW_ECO_FIRST=%s\nFLOW_ECO_MARKERS=%s\nFLOW_ECO_ROUNDS=%s\nFLOW_ECO_SETUP_MOVES=%s\nFLOW_ECO_HOLD=%s\nFLOW_ECO_PORT_BUFFER=%s\nFLOW_ECO_REROUTE=%s\nDETAILED_ROUTE_END_ITERATION=%s\nFLOW_ECO_SETUP_MARGIN=%s\nFLOW_ECO_UNHOLD=%s\nFLOW_ECO_UNHOLD_HOLD_MARGIN=%s\nFLOW_ECO_SLEW_MARGIN=%s\nFLOW_ECO_CLOCK=%s\nFLOW_ECO_CLOCK_SLEW=%s\nFLOW_ECO_NEIGHBOUR_PINS=%s\nFLOW_ECO_HOLD_MEND=%s %s %s\n' \
+	@printf 'FLOW_ECO_FIRST=%s\nFLOW_ECO_MARKERS=%s\nFLOW_ECO_ROUNDS=%s\nFLOW_ECO_SETUP_MOVES=%s\nFLOW_ECO_HOLD=%s\nFLOW_ECO_PORT_BUFFER=%s\nFLOW_ECO_REROUTE=%s\nDETAILED_ROUTE_END_ITERATION=%s\nFLOW_ECO_SETUP_MARGIN=%s\nFLOW_ECO_UNHOLD=%s\nFLOW_ECO_UNHOLD_HOLD_MARGIN=%s\nFLOW_ECO_SLEW_MARGIN=%s\nFLOW_ECO_CLOCK=%s\nFLOW_ECO_CLOCK_SLEW=%s\nFLOW_ECO_NEIGHBOUR_PINS=%s\nFLOW_ECO_HOLD_MEND=%s %s %s\nFLOW_ECO_ENABLE=%s %s\n' \
 	  $(FLOW_ECO_FIRST) "$(FLOW_ECO_MARKERS_FILE)" $(FLOW_ECO_ROUNDS) $(FLOW_ECO_SETUP_MOVES) $(FLOW_ECO_HOLD) $(FLOW_ECO_PORT_BUFFER) "$(FLOW_ECO_REROUTE)" \
 	  $(FLOW_ROUTE_PASSES) $(FLOW_ECO_SETUP_MARGIN) $(FLOW_ECO_UNHOLD) $(FLOW_ECO_UNHOLD_HOLD_MARGIN) \
 	  "$(FLOW_ECO_SLEW_MARGIN)" "$(FLOW_ECO_CLOCK)" $(FLOW_ECO_CLOCK_SLEW) $(FLOW_ECO_NEIGHBOUR_PINS) \
 	  $(FLOW_ECO_HOLD_MEND_CELL) $(FLOW_ECO_HOLD_MEND_LIMIT) $(FLOW_ECO_HOLD_MEND_SETUP) \
+	  "$(FLOW_ECO_ENABLE_MARGIN)" $(FLOW_ECO_ENABLE_LIMIT) \
 	  > $(FLOW_WORK)/eco_settings.txt
 	@$(FLOW_STAMP) $@ $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/eco_unhold.tcl $(FLOW_ROOT)/flow/eco_extract.tcl \
 	  $(FLOW_ROOT)/flow/eco_hold_mend.tcl \
@@ -82,6 +88,7 @@ $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/eco
 	    ECO_SETUP_MOVES=$(FLOW_ECO_SETUP_MOVES) ECO_HOLD=$(FLOW_ECO_HOLD) ECO_PORT_BUFFER=$(FLOW_ECO_PORT_BUFFER) \
 	    ECO_REROUTE=$$(echo $(FLOW_ECO_REROUTE) | cut -d' ' -f$$round) \
 	    ECO_SLEW_MARGIN=$$(echo $(FLOW_ECO_SLEW_MARGIN) | cut -d' ' -f$$round) \
+	    ECO_ENABLE_MARGIN=$$(echo $(FLOW_ECO_ENABLE_MARGIN) | cut -d' ' -f$$round) ECO_ENABLE_LIMIT=$(FLOW_ECO_ENABLE_LIMIT) \
 	    ECO_CLOCK=$$(echo $(FLOW_ECO_CLOCK) | cut -d' ' -f$$round) ECO_CLOCK_SLEW=$(FLOW_ECO_CLOCK_SLEW) \
 	    ECO_NEIGHBOUR_PINS=$(FLOW_ECO_NEIGHBOUR_PINS) ECO_MARKERS="$$markers" \
 	    ECO_HOLD_MEND_CELL=$(FLOW_ECO_HOLD_MEND_CELL) ECO_HOLD_MEND_LIMIT=$(FLOW_ECO_HOLD_MEND_LIMIT) \

@@ -169,6 +169,55 @@ if {!$clock_on} {
   step_done estimate
 }
 
+# Size up the scan enable leaf buffers whose scan inputs come near the slew limit at SS
+# Sign-off's extraction read seven offset tracker scan inputs of run r24 up to 0.3249 ns against the limit of 0.32,
+# where the flow's read them under it. repair_design with a 5% slew margin then stopped on that leaf net
+# (RSZ-0074, its global route reaching 31 of the 32 pins). A bigger buffer of the same footprint row keeps the net
+# and its route; ECO_ENABLE_MARGIN is the margin kept below ECO_ENABLE_LIMIT (ps), in percent, 0 for none.
+set enable_sizes {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set enable_aim [expr {$::env(ECO_ENABLE_LIMIT) * (1.0 - $::env(ECO_ENABLE_MARGIN) / 100.0)}]
+proc enable_worst {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+set enable_sized 0
+if {$::env(ECO_ENABLE_MARGIN) > 0} {
+  foreach inst [$block getInsts] {
+    if {![string match scan_enable_leaf_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    set before [enable_worst $net]
+    set master [[$inst getMaster] getName]
+    set size [lsearch -exact $enable_sizes $master]
+    if {$before <= $enable_aim || $size < 0} {
+      continue
+    }
+    set after $before
+    while {$after > $enable_aim && $size < [llength $enable_sizes] - 1} {
+      incr size
+      set bigger [[ord::get_db] findMaster [lindex $enable_sizes $size]]
+      if {$bigger eq "NULL"} {
+        error "eco: no master [lindex $enable_sizes $size]"
+      }
+      $inst swapMaster $bigger
+      set after [enable_worst $net]
+    }
+    incr enable_sized
+    puts $report [format "round %d enable_sized %s from %s to %s slew_ps %.1f to %.1f" $round [$inst getName] \
+      $master [[$inst getMaster] getName] $before $after]
+  }
+}
+puts $report [format "round %d enable_buffers_sized %d aim_ps %.1f" $round $enable_sized $enable_aim]
+flush $report
+step_done enable_sizing
+
 # Repair slew and capacitance at both corners
 # The resizer warns that it estimates the untouched nets' wires from their global routes (EST-0027); their
 # extracted parasitics stay in use for timing. This first repair also sets up the detailed placer's grid, without

@@ -36,6 +36,8 @@ FORMS = [
                r"(no net in reach|best \S+ predicted_ps [-+]\d+\.\d)$"),
     re.compile(r"^round (\d+) clock_group_moved (gate|leaf) \S+ registers \d+ deviation_ps [-+]\d+\.\d from \S+ "
                r"to \S+ input_ps -?\d+\.\d need_ps -?\d+\.\d predicted_ps [-+]\d+\.\d$"),
+    re.compile(r"^round (\d+) enable_sized \S+ from \S+ to \S+ slew_ps -?\d+\.\d to -?\d+\.\d$"),
+    re.compile(r"^round (\d+) enable_buffers_sized \d+ aim_ps -?\d+\.\d$"),
     re.compile(r"^round (\d+) hold_mend \S+ hold_ps -?\d+\.\d to -?\d+\.\d setup_ps -?\d+\.\d$"),
     re.compile(r"^round (\d+) hold_mend_left \S+ hold_ps -?\d+\.\d reason (port|setup|limit|gain)$"),
     re.compile(r"^round (\d+) hold_mended (\d+) left (\d+)$"),
