@@ -129,51 +129,23 @@ set pins_before [net_pins]
 # EST-0104 ("inconsistent parasitics state") when the corrections followed it. The rules time the block on the
 # extracted parasitics alone; the changed nets are then estimated, below, from their global routes.
 set clock_on [expr {$::env(ECO_CLOCK) ni {0 ""}}]
-if {$clock_on} {
+set enable_on [expr {$::env(ECO_ENABLE_MARGIN) > 0}]
+if {$clock_on || $enable_on} {
   read_extracted $::env(ECO_INPUT_SPEF)
   report_slack before
   step_done read_input
+}
+if {$clock_on} {
   source [file join [file dirname [info script]] eco_clock.tcl]
   step_done clock
-}
-# Reading a SPEF replaces all the parasitics of its corner, so the nets that the corrections changed are put into
-# the input's SPEF with their estimates from the estimator's SPEF of each corner (flow/spef_drop.py). Run r21's round,
-# which read the input's SPEF without those nets, timed them with no wire and read setup -114.9 ps after the
-# corrections; its repair worked on that figure.
-if {$clock_on && $clock_changes > 0} {
-  set estimate_spef $::env(OBJECTS_DIR)/$::env(ECO_OUTPUT)_estimate.spef
-  estimate_parasitics -global_routing -spef_file $estimate_spef
-  set input_spef $::env(OBJECTS_DIR)/$::env(ECO_OUTPUT)_input_@CORNER@.spef
-  foreach corner $::env(CORNERS) {
-    set corner_estimate [file rootname $estimate_spef]_$corner.spef
-    if {![file exists $corner_estimate]} {
-      error "eco: the estimator wrote no $corner_estimate"
-    }
-    puts [exec python3 [file join [file dirname [info script]] spef_drop.py] $::env(ECO_INPUT_SPEF) \
-      $clock_names_file [string map [list @CORNER@ $corner] $input_spef] $corner_estimate]
-    file delete $corner_estimate
-  }
-  read_extracted $input_spef
-  foreach corner $::env(CORNERS) {
-    file delete [string map [list @CORNER@ $corner] $input_spef]
-  }
-} else {
-  estimate_parasitics -global_routing
-  read_extracted $::env(ECO_INPUT_SPEF)
-}
-if {!$clock_on} {
-  report_slack before
-  step_done read_input
-} else {
-  report_slack clock
-  step_done estimate
 }
 
 # Size up the scan enable leaf buffers whose scan inputs come near the slew limit at SS
 # Sign-off's extraction read seven offset tracker scan inputs of run r24 up to 0.3249 ns against the limit of 0.32,
 # where the flow's read them under it. repair_design with a 5% slew margin then stopped on that leaf net
-# (RSZ-0074, its global route reaching 31 of the 32 pins). A bigger buffer of the same footprint row keeps the net
-# and its route; ECO_ENABLE_MARGIN is the margin kept below ECO_ENABLE_LIMIT (ps), in percent, 0 for none.
+# (RSZ-0074, its global route reaching 31 of the 32 pins). A bigger buffer keeps the net and its route. It goes in
+# before the estimates below, as the clock corrections do (EST-0104 after them). ECO_ENABLE_MARGIN is the margin
+# kept below ECO_ENABLE_LIMIT (ps), in percent, 0 for none.
 set enable_sizes {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set enable_aim [expr {$::env(ECO_ENABLE_LIMIT) * (1.0 - $::env(ECO_ENABLE_MARGIN) / 100.0)}]
 proc enable_worst {net} {
@@ -187,7 +159,7 @@ proc enable_worst {net} {
   return $worst
 }
 set enable_sized 0
-if {$::env(ECO_ENABLE_MARGIN) > 0} {
+if {$enable_on} {
   foreach inst [$block getInsts] {
     if {![string match scan_enable_leaf_* [$inst getName]]} {
       continue
@@ -217,6 +189,39 @@ if {$::env(ECO_ENABLE_MARGIN) > 0} {
 puts $report [format "round %d enable_buffers_sized %d aim_ps %.1f" $round $enable_sized $enable_aim]
 flush $report
 step_done enable_sizing
+
+# Reading a SPEF replaces all the parasitics of its corner, so the nets that the corrections changed are put into
+# the input's SPEF with their estimates from the estimator's SPEF of each corner (flow/spef_drop.py). Run r21's round,
+# which read the input's SPEF without those nets, timed them with no wire and read setup -114.9 ps after the
+# corrections; its repair worked on that figure.
+if {$clock_on && $clock_changes > 0} {
+  set estimate_spef $::env(OBJECTS_DIR)/$::env(ECO_OUTPUT)_estimate.spef
+  estimate_parasitics -global_routing -spef_file $estimate_spef
+  set input_spef $::env(OBJECTS_DIR)/$::env(ECO_OUTPUT)_input_@CORNER@.spef
+  foreach corner $::env(CORNERS) {
+    set corner_estimate [file rootname $estimate_spef]_$corner.spef
+    if {![file exists $corner_estimate]} {
+      error "eco: the estimator wrote no $corner_estimate"
+    }
+    puts [exec python3 [file join [file dirname [info script]] spef_drop.py] $::env(ECO_INPUT_SPEF) \
+      $clock_names_file [string map [list @CORNER@ $corner] $input_spef] $corner_estimate]
+    file delete $corner_estimate
+  }
+  read_extracted $input_spef
+  foreach corner $::env(CORNERS) {
+    file delete [string map [list @CORNER@ $corner] $input_spef]
+  }
+} else {
+  estimate_parasitics -global_routing
+  read_extracted $::env(ECO_INPUT_SPEF)
+}
+if {!$clock_on && !$enable_on} {
+  report_slack before
+  step_done read_input
+} else {
+  report_slack clock
+  step_done estimate
+}
 
 # Repair slew and capacitance at both corners
 # The resizer warns that it estimates the untouched nets' wires from their global routes (EST-0027); their
