@@ -133,4 +133,5 @@ signoff:
 	$(MAKE) flow_checks FLOW_CHECK_DB=$(FLOW_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --keep-going clock_report scan-shift four-state netlist-latency || status=1; \
 	$(MAKE) views-check || status=1; \
+	$(MAKE) integration-figures || status=1; \
 	exit $$status

@@ -301,6 +301,29 @@ views-check-block:
 	grep -h "views_check:" $(VIEWS_CHECK)/block_slow.log $(VIEWS_CHECK)/block_fast.log; \
 	test $$slow_status -eq 0 -a $$fast_status -eq 0
 
+# Figures of the integration notes from one run: its final database, views, read-back and sign-off report
+# Run it after make views-check and the sign-off run. The corners are timed one after the other, to keep the
+# memory of one session.
+INTEGRATION_RESULTS ?= $(FLOW_RESULTS)
+INTEGRATION_VIEWS ?= $(FLOW_VIEWS)
+INTEGRATION_VIEWS_CHECK ?= $(VIEWS_CHECK)
+INTEGRATION_SIGNOFF ?= $(FLOW_ROOT)/build/signoff/full/report.json
+INTEGRATION_REPORT ?= $(FLOW_CHECKS)/integration_figures.txt
+INTEGRATION_SESSIONS = $(dir $(INTEGRATION_REPORT))integration_sessions
+INTEGRATION_RUN = $(FLOW_ORFS) RESULTS_DIR=$(INTEGRATION_RESULTS) INTEGRATION_FIGURES_DIR=$(INTEGRATION_SESSIONS) run \
+                  RUN_SCRIPT=$(FLOW_ROOT)/scripts/flow/integration_figures.tcl
+
+.PHONY: integration-figures
+
+integration-figures:
+	mkdir -p $(INTEGRATION_SESSIONS)
+	rm -f $(INTEGRATION_REPORT) $(INTEGRATION_SESSIONS)/session_slow.txt $(INTEGRATION_SESSIONS)/session_fast.txt
+	$(INTEGRATION_RUN) CORNERS=slow RUN_LOG_NAME_STEM=integration_slow
+	$(INTEGRATION_RUN) CORNERS=fast RUN_LOG_NAME_STEM=integration_fast
+	python3 $(FLOW_ROOT)/scripts/flow/integration_figures.py --sessions $(INTEGRATION_SESSIONS) \
+	  --results $(INTEGRATION_RESULTS) --views $(INTEGRATION_VIEWS) --views-check $(INTEGRATION_VIEWS_CHECK) \
+	  --signoff $(INTEGRATION_SIGNOFF) --output $(INTEGRATION_REPORT)
+
 # The read-back must fail on each bad input
 # Run it after make views-check, whose port list and block figures each case reads from a copy.
 VIEWS_CASES := $(VIEWS_CHECK)/cases
