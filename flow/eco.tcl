@@ -106,6 +106,22 @@ proc net_pins {} {
 # took such nets as bare pins (EST-0027, "using wire load models"; the platform has none): run r17e's repair read
 # +0.6 ps of setup, and its new hold buffers, judged without their wires, left -37.2 ps after routing.
 remove_fillers
+
+# Route every net globally again when the input comes from an earlier round and this round redraws every net
+# Round 1 on run r24 left the guides of scan_enable_leaf_122_output short of a scan input that its legalization had
+# moved (31 of 32 pins), and round 2's repair_design stopped on that net (RSZ-0074). Such a round draws every net
+# anew from its guides, so fresh guides cost only the global router's time. The layer use is the stage's own
+# (flow/global_route.tcl).
+if {$::env(ECO_REROUTE) eq "all" && [string match 5_4_eco_* $::env(ECO_INPUT)]} {
+  set_global_routing_layer_adjustment M2 0.6
+  set_global_routing_layer_adjustment M3 0.45
+  set_global_routing_layer_adjustment M4 0.3
+  set_global_routing_layer_adjustment M5-M7 0.1
+  pin_access
+  global_route -congestion_report_file $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_input_congestion.rpt \
+    -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+  step_done input_global_route
+}
 global_route -start_incremental
 # Load the global routes from the database's guides now, before any change
 # The global router loads them at its first query, and only while every net of more than one pin has guides. In
