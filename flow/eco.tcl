@@ -110,9 +110,17 @@ remove_fillers
 # Route every net globally again when the input comes from an earlier round and this round redraws every net
 # Round 1 on run r24 left the guides of scan_enable_leaf_122_output short of a scan input that its legalization had
 # moved (31 of 32 pins), and round 2's repair_design stopped on that net (RSZ-0074). Such a round draws every net
-# anew from its guides, so fresh guides cost only the global router's time. The layer use is the stage's own
+# anew from its guides, so fresh guides cost only the global router's time. The global router skips a net that
+# has wires, so every signal wire goes now rather than before detailed routing. The layer use is the stage's own
 # (flow/global_route.tcl).
 if {$::env(ECO_REROUTE) eq "all" && [string match 5_4_eco_* $::env(ECO_INPUT)]} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   set_global_routing_layer_adjustment M2 0.6
   set_global_routing_layer_adjustment M3 0.45
   set_global_routing_layer_adjustment M4 0.3
