@@ -2,18 +2,20 @@
 
 # Repair rounds on the routed database, each in its own session
 # Settings given as a list hold one word for each round.
-# Round 1 has run r19e's settings: no clock corrections and no slew margin, repair, the hold mend
-# (flow/eco_hold_mend.tcl), and every net routed again. Round 2 moves the groups of port registers that lie outside
-# sign-off's window about the mean clock arrival, by their gate or leaf buffer, and then single port registers
-# (flow/eco_clock.tcl, rules groups and registers), sizes up the scan enable leaf buffers whose scan inputs come
-# within 5% of the slew limit at SS, repairs and routes every net again.
+# Round 1, the default, has run r19e's settings: no clock corrections and no slew margin, repair, the hold mend
+# (flow/eco_hold_mend.tcl), and every net routed again. Round 2 (FLOW_ECO_ROUNDS=2) moves the groups of port
+# registers that lie outside sign-off's window about the mean clock arrival by their gate or leaf buffer, then
+# single port registers (flow/eco_clock.tcl, rules groups and registers), sizes up the scan enable leaf buffers
+# whose scan inputs come within 5% of the slew limit at SS, repairs, and routes every net again from fresh global
+# routes. On run r24's result (run r25, runs/r25_port_groups_eco.rst) it routed clean and took the clock report's
+# port registers outside the window from 290 to 6, but extracted at setup -60.1 ps in the filter lanes, so it is not
+# the default.
 # The clock corrections leaves and gates with a 5% slew margin (FLOW_ECO_CLOCK=1 FLOW_ECO_SLEW_MARGIN=5) routed clean
-# as a first round on run r23, but extracted at setup -101.9 ps and hold -107.4 ps against r19e's -24.2 ps and
-# +1.0 ps (runs/r23_eco_clock_all_nets.rst).
+# as a first round on run r23, but extracted at setup -101.9 ps and hold -107.4 ps (runs/r23_eco_clock_all_nets.rst).
 # FLOW_ECO_FIRST starts at a later round, from the saved result of the round before it. FLOW_ECO_MARKERS names a copy
 # of the sign-off routing check's routing/violations.txt on the first round's input: that round draws the named
 # nets anew (with FLOW_ECO_REROUTE = all it draws every net anew anyway).
-FLOW_ECO_ROUNDS ?= 2
+FLOW_ECO_ROUNDS ?= 1
 FLOW_ECO_FIRST ?= 1
 FLOW_ECO_MARKERS ?=
 FLOW_ECO_SETUP_MOVES ?= unbuffer,vt_swap,sizeup,swap,buffer

@@ -296,7 +296,8 @@ proc buffer_bare_ports {} {
   return $buffered
 }
 set buffered_ports [buffer_bare_ports]
-puts $report [format "round %d ports_buffered %d %s" $round [llength $buffered_ports] [join $buffered_ports " "]]
+puts $report [string trimright [format "round %d ports_buffered %d %s" $round [llength $buffered_ports] \
+  [join $buffered_ports " "]]]
 flush $report
 step_done port_buffers
 
