@@ -329,6 +329,17 @@ count (buffers and ties included) and the placed instance count (taps and repair
      - 0 at global routing
      - 0 after 7 passes (30,575, 3,215, 1,977, 40, 4, 4, 0) in 1 h 8 min at 12 threads, peak 46.2 GB; after the ECO round 0 after 7 passes in 1 h 5 min, peak 47.8 GB
      - 312.4 x 156.3
+   * - r25
+     - ``be497e8``
+     - second ECO round on r24's result: port register groups moved by gate or leaf buffer, scan enable leaves sized up, fresh global routes, every net routed again (ECO scripts of ``fef03f3``; runs/r25_port_groups_eco.rst); tree stage rerun with the mended SRAM clocks of ``079a538`` (probe)
+     - 123,931
+     - 69 cells added and 47 changed, 16 clock moves, 8 buffers sized up
+     - -4.1 after repair (estimate), -60.1 extracted
+     - -5.3 after repair (estimate), -1.69 extracted
+     - +10.0 after repair at FF (estimate), -33.7 extracted at SS
+     - 0 (fresh global routes)
+     - 0 after 7 passes (30,509, 3,181, 2,004, 49, 4, 4, 0) in 1 h 23 min at 12 threads, peak 46.7 GB
+     - 312.4 x 156.3
 
 Hold figures before the tree are those of the SRAM inputs, which the clock tree stage repairs. Runs r01 and r02 were made with the flow
 scripts of commit ``da30cc8`` in their working state of the time; r03 with that commit's scripts.
