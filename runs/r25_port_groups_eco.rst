@@ -2,12 +2,12 @@ r25: port register groups and routing marker by a second ECO round on r24
 =========================================================================
 
 Run r25 is run r24's routed database after its first ECO round (``5_4_eco_1.odb``, RTL of ``be497e8``) with a
-second ECO round. The round ran with the ECO scripts of ``fef03f3`` from a worktree whose clock tree scripts are
+second ECO round. The round ran with the ECO scripts of ``2ec7622`` from a worktree whose clock tree scripts are
 still those of r24, so that the flow's content stamps left every stage before the ECO alone::
 
     make eco FLOW_ECO_ROUNDS=2 FLOW_ECO_FIRST=2 FLOW_ECO_MARKERS=runs/r24_routing_markers.txt FLOW_THREADS=12
 
-(At ``fef03f3`` two rounds were the default.) The round routed clean but lost setup, so no sign-off run was made on
+(At ``2ec7622`` two rounds were the default.) The round routed clean but lost setup, so no sign-off run was made on
 it and r24 stays the block's layout.
 
 The layout therefore keeps r24's clock tree, built before the tree mend of ``079a538``. That mend was tried at the
@@ -76,10 +76,10 @@ routing, each on a fault of the stage, mended before the next:
      - no slew margin, and the scan enable leaf buffers sized up on their own (``c6f58a8``)
    * - 2
      - ``repair_design``: EST-0104, inconsistent parasitics state, since the sizing followed the estimates
-     - sizing before the estimates (``448a1d3``)
+     - sizing before the estimates (``2636cfc``)
    * - 3
      - ``repair_design``: RSZ-0074 on the same net without a margin
-     - fresh global routes of every net (``52542c4``, ``fef03f3``)
+     - fresh global routes of every net (``fe4cd5c``, ``2ec7622``)
 
 The net's guides in ``5_4_eco_1.odb`` came from round 1's incremental global route and miss two scan flip-flops
 that round 1's legalization had moved (``stage4_carry[73]`` and ``[74]`` of lane 3). A round that draws every net

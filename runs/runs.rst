@@ -331,7 +331,7 @@ count (buffers and ties included) and the placed instance count (taps and repair
      - 312.4 x 156.3
    * - r25
      - ``be497e8``
-     - second ECO round on r24's result: port register groups moved by gate or leaf buffer, scan enable leaves sized up, fresh global routes, every net routed again (ECO scripts of ``fef03f3``; runs/r25_port_groups_eco.rst); tree stage rerun with the mended SRAM clocks of ``079a538`` (probe)
+     - second ECO round on r24's result: port register groups moved by gate or leaf buffer, scan enable leaves sized up, fresh global routes, every net routed again (ECO scripts of ``2ec7622``; runs/r25_port_groups_eco.rst); tree stage rerun with the mended SRAM clocks of ``079a538`` (probe)
      - 123,931
      - 69 cells added and 47 changed, 16 clock moves, 8 buffers sized up
      - -4.1 after repair (estimate), -60.1 extracted

@@ -151,7 +151,7 @@ Open (every sign-off miss stands in `signoff/pending` with its figure):
   routed layout has this tree yet. On r24's layout, sign-off reads 220 of 1,251 port registers outside at SS and
   clock slew 63.6 ps at TT on 7 pins, and three SRAMs are not ahead of the mean.
 - Run r25 (runs/r25_port_groups_eco.rst): a second ECO round on r24's result (`FLOW_ECO_ROUNDS=2 FLOW_ECO_FIRST=2`,
-  ECO scripts of `fef03f3`, outside the default since `1ec39a7`) moved two pass-through gate copies, ten estimate
+  ECO scripts of `2ec7622`, outside the default since `1ec39a7`) moved two pass-through gate copies, ten estimate
   output leaf buffers and four port registers toward the mean, sized up eight scan enable leaf buffers, and routed
   every net from fresh global routes with no violation. Its clock report reads 6 port registers outside (r24: 290)
   and every SRAM ahead of the mean, but extracted setup fell to -60.1 ps in the filter lanes and hold to -33.7 ps
