@@ -6,15 +6,14 @@ modem top level, one per component carrier, on one configuration ring. Each sits
 edge and the equalizer on its east edge, and the demapper-to-equalizer bus crosses it in the north band. The ports and
 registers are specified in the interface description, and the function in the specification.
 
-Every figure below comes from run r19e, run r19 after its ECO round, read from its final database
-(``results/asap7/hanoi_chest/base/6_final.odb`` of its flow folder) with the SPEF and GDS beside it, or from the
-whole sign-off run of r19e on the same database where the text says so. Run r19e is not signed off. Its sign-off run
-reads setup -24.2 ps at SS (five estimate-output endpoints), 3 port registers outside the clock window, clock slew
-over its limit on 26 pins and 25 pins over the slew limit at SS; hold passes at every corner. The views describe a
-block that does not meet all its budgets yet. Run r19e was built from the RTL before the ring parser's mend (a packet
-now ends at its first idle cycle). Run r24 rebuilt the block from the mended RTL, and its whole sign-off run meets
-setup and hold at every corner, but the figures below are not yet regenerated from its views. The targets that
-regenerate every figure are listed under Hand-off views, so that a later run replaces r19e's figures. A timing figure on a path that starts or ends at an SRAM is an
+Every figure below comes from run r24, read from its final database (``results/asap7/hanoi_chest/base/6_final.odb``
+of its flow folder) with the SPEF and GDS beside it, from the views that ``make views`` wrote from it and their
+read-back, or from the whole sign-off run of r24 on the same database where the text says so. ``make
+integration-figures`` prints each of them from those files (section Hand-off views). Run r24 is not signed off. Its
+sign-off run meets setup and hold at every corner (setup +6.2 ps at SS, hold +1.6 ps at FF), but puts 220 of the
+1,251 port registers of ``clk_core`` outside the clock window at SS, has clock slew over its limit on 7 pins at TT and
+7 pins over the slew limit at SS, and finds one spacing violation in the routing. The views describe a block that
+does not meet all its budgets yet. A timing figure on a path that starts or ends at an SRAM is an
 estimate, because the SRAMs' Liberty view has one typical corner with a flat 50 ps setup and hold, which the flow loads
 at SS and at FF.
 
@@ -68,7 +67,7 @@ west edge and leaves on the east edge at the same height in the north band.
 Outline and pins
 ----------------
 
-The block is a rectangle of 316.71 by 160.65 um (50,880 um2) with its origin at the lower left corner, and its core is
+The block is a rectangle of 316.71 by 160.65 um (50,879 um2) with its origin at the lower left corner, and its core is
 312.39 by 156.33 um. The seven SRAMs stand in one row along the south edge. Signal pins lie on the outline, on M4 and
 M6 at the west and east edges and on M5 and M7 at the north and south edges. The table gives each group's span along
 its edge, measured from the lower left corner (y on the west and east edges, x on the north and south edges).
@@ -136,37 +135,37 @@ below with the block's 5% derate.
      - Registers
    * - ``clk_core``
      - SS
-     - 213.5
-     - 317.1
-     - 430.3
+     - 214.7
+     - 326.1
+     - 432.9
      - 16,158
    * - ``clk_core``
      - FF
-     - 127.8
-     - 198.2
-     - 284.3
+     - 129.7
+     - 205.1
+     - 295.7
      - 16,158
    * - ``clk_ring``
      - SS
-     - 112.6
-     - 165.3
-     - 177.9
+     - 160.2
+     - 174.3
+     - 182.8
      - 1,021
    * - ``clk_ring``
      - FF
-     - 74.7
-     - 106.1
-     - 115.9
+     - 103.4
+     - 113.3
+     - 122.6
      - 1,021
 
 The port budgets count from the block's mean register arrival. Clock the registers of the RE buffer, the descriptor
-source and the equalizer that face the block about one mean insertion later than the block's ``clk_core`` pin, 317.1
-ps at SS and 198.2 ps at FF. Check hold at FF, because your tree need not scale between the corners as the block's
+source and the equalizer that face the block about one mean insertion later than the block's ``clk_core`` pin, 326.1
+ps at SS and 205.1 ps at FF. Check hold at FF, because your tree need not scale between the corners as the block's
 does. Both estimators must get the same ``clk_ring``, because bytes pass from node to node on it. On the link from the
-first estimator's ``ring_out_*`` to the second's ``ring_in_*``, the earliest clock-to-output at FF is 156.0 ps and the
-largest hold figure 77.0 ps, both with the block's derates, so the second estimator's ``clk_ring`` pin may see its edge
-at most 79 ps after the first's, plus the link's own wire delay. At SS the latest clock-to-output (349.5 ps) and the
-largest setup figure (412.7 ps) leave about 4.2 ns of the period for the wire and the skew.
+first estimator's ``ring_out_*`` to the second's ``ring_in_*``, the earliest clock-to-output at FF is 165.0 ps and the
+largest hold figure 83.3 ps, both with the block's derates, so the second estimator's ``clk_ring`` pin may see its edge
+at most 81 ps after the first's, plus the link's own wire delay. At SS the latest clock-to-output (360.8 ps) and the
+largest setup figure (413.8 ps) leave about 4.2 ns of the period for the wire and the skew.
 
 Port timing
 -----------
@@ -280,7 +279,7 @@ Test
 ----
 
 Scan has 17 chains from ``scan_in[i]`` to ``scan_out[i]``, 0 to 15 on ``clk_core`` and chain 16 on ``clk_ring``. In
-run r19e chains 0 and 8 hold 1,009 flip-flops, chains 1 to 7 and 9 to 15 hold 1,010 and chain 16 holds 1,021. A scan
+run r24 chains 0 and 8 hold 1,009 flip-flops, chains 1 to 7 and 9 to 15 hold 1,010 and chain 16 holds 1,021. A scan
 flip-flop has only a QN output, so the chains invert. The hand-off file of the chains gives each flip-flop's position
 and inversion. ``scan_en`` selects shift and drives the clock gates' test enable, and it gates ``scan_out``, which
 stays low while ``scan_en`` is low. ``test_mode`` bypasses both reset synchronizers, so that the reset pins act
@@ -324,37 +323,37 @@ straps.
 
 The specification allows 3% of static drop on each rail, and the drops of the levels add. The budget gives the block
 1.5% from its M9 straps to its cell rails and leaves 1.5% to the top level for its bumps, package and M9 feed. The
-sign-off run of r19e read the block's own drop with its M9 straps as ideal sources. The drops are estimates, because
+sign-off run of r24 read the block's own drop with its M9 straps as ideal sources. The drops are estimates, because
 they rest on the power below.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Block's drop, r19e (estimate)
+     - Block's drop, r24 (estimate)
      - Block's budget
      - Left to the top by the budget
-     - Left to the top by r19e
+     - Left to the top by r24
    * - ``VDD``
-     - 1.28% (9.0 mV)
+     - 1.27% (8.9 mV)
      - 1.5%
      - 1.5%
-     - 1.72%
+     - 1.73%
    * - ``VSS``
      - 0.98% (6.8 mV)
      - 1.5%
      - 1.5%
      - 2.02%
 
-Run r19e meets the block's budget on both rails. Plan the top's grid to the 1.5% budget. The sign-off run of r19e
-measured 104.8 mW per block on the bench's sustained workload at TT (an estimate, since 42.3 mW of it is the SRAMs'
-power from their typical-only view), of which 17.5 mW is the clock and 1.2 mW leakage. Two blocks take about 210 mW.
+Run r24 meets the block's budget on both rails. Plan the top's grid to the 1.5% budget. The sign-off run of r24
+measured 106.0 mW per block on the bench's sustained workload at TT (an estimate, since 42.3 mW of it is the SRAMs'
+power from their typical-only view), of which 17.6 mW is the clock and 1.2 mW leakage. Two blocks take about 212 mW.
 
 Flat timing
 -----------
 
 The timing models carry the block's nominal timing. ``write_timing_model`` sets the block's 5% derate aside, and the
-read-back shows their setup and hold figures equal to the block's own timing without derates (r19e: 0.00 ps). With
+read-back shows their setup and hold figures equal to the block's own timing without derates (r24: 0.00 ps). With
 its derates the block needs up to the margin in parentheses in the read-back tables more, which a top level does not
 add, since it derates no timing check inside a model. When you time with the models, add that margin to their setup
 and hold figures, or time flat with the netlist and its SPEF.
@@ -363,43 +362,55 @@ A model holds only the latest clock-to-output of each output, and the top level 
 registers too. The earliest clock-to-output, with derates, lies up to the gap column of the last read-back table
 below the model's figure, so time hold on every path from the block flat, or against the earliest figures of that
 table. The model's clock-to-output at the block's own 4 fF load is also later than the block's own timing, by up to
-11.7 ps at SS and 5.3 ps at FF (r19e, as on r10), and the read-back reports it as a failure. Read on run r10's views
-at ``est_data[115]`` at SS (OpenSTA, the slow model in a top of its own; the block in an OpenROAD session with its
-SPEF, no derates):
+11.7 ps at SS and 5.3 ps at FF, and the read-back reports it as a failure. Read on run r24's views at SS (OpenSTA, the
+slow model in a top of its own; the block in an OpenROAD session with its SPEF; no derates):
 
 .. list-table::
    :header-rows: 1
 
-   * - Load outside the block (fF)
-     - 0
-     - 1.9
-     - 4
-     - 8
-   * - Model, clock-to-output (ps)
-     - 559.4
-     - 565.2
-     - 570.3
-     - not read
-   * - Block, clock-to-output (ps)
-     - 559.4
-     - 559.4
-     - 559.4
-     - 563.8
+   * - Clock-to-output (ps) at a load outside the block of
+     - 0 fF
+     - 1.9 fF
+     - 4 fF
+     - 5.76 fF
+     - 8 fF
+   * - ``est_data[115]``, model
+     - 385.7
+     - 390.8
+     - 396.3
+     - 400.9
+     - 406.6
+   * - ``est_data[115]``, block
+     - 385.7
+     - 385.7
+     - 385.7
+     - 385.7
+     - 386.7
+   * - ``ring_out_data[3]``, model
+     - 327.4
+     - 333.2
+     - 339.1
+     - 343.8
+     - 349.6
+   * - ``ring_out_data[3]``, block
+     - 327.4
+     - 327.4
+     - 327.4
+     - 331.2
+     - 337.0
 
-The model grows with the load from its table, as the port's driver does, while the block's own timing does not move
-between 0 and 4 fF. The model at no outside load equals the block's figure at any load up to 4 fF. Writing the model
-with the outputs' load set to 0 gave the same tables, so the model does not carry the constraints' load twice. The
-cause lies in how the block's own timing takes the port's load on a net with extracted parasitics. Read again on run
-r19e's database at SS, one output at a time: ``ring_out_data[3]`` reads 322.1 ps at every outside load from 0 to
-4 fF and 325.6 ps at 5.76 fF, ``est_data[5]`` 403.1 ps up to 4 fF, while the model grows from its first table point
-by about 2.6 ps a femtofarad. The block's own timing thus leaves the constraints' 4 fF out; how the timer combines
-the load with the extracted net is not settled. Take the model's figure: it counts the load, and it is the later
-one, the safe one for setup at your receivers.
+At no outside load the two agree. The model grows from its table by 2.6 to 2.9 ps a femtofarad at SS (1.2 to 1.3 ps
+at FF), as the port's driver does, while the block's own timing does not move until the outside load passes 4 fF.
+The read-back's figure equals the model's table at the outside load plus the capacitance that the model gives the
+output pin (for example 20.07 fF on ``pass_out_data[7]``), to 0.05 ps on every output, so the model counts the 4 fF.
+The block's own timing on a port net with extracted parasitics leaves it out; why the timer does so is not settled.
+Take the model's figure: it counts the load, and it is the later one, the safe one for setup at your receivers.
 
 When you time flat, keep at least 10 ps of hold slack on every path into and out of the block. That is the margin to
 which the block's flow repairs hold (``HOLD_SLACK_MARGIN``), and the block's internal hold can read a few picoseconds
-worse in the top's parasitics than alone. Run r19e does not have that margin yet (hold +1.0 ps at its worst in
-its sign-off run, at the pass-through inputs).
+worse in the top's parasitics than alone. Run r24 does not have that margin inside the block yet (hold +1.6 ps at FF
+at its worst in its sign-off run, between two estimate output registers); its worst hold at an output port reads
++10.9 ps (``est_data[96]`` at FF).
 
 Hand-off views
 --------------
@@ -443,16 +454,20 @@ block does.
 ``make views-check-tests`` shows that the check fails on each bad input kept in ``tests/cases/flow``: a pin removed,
 a wrong size, a missing file, an unparsed line and a model with every setup figure 30 ps late.
 
-Read-back of run r19e
-~~~~~~~~~~~~~~~~~~~~~
+``make integration-figures`` prints every run-dependent figure of these notes, section by section, to
+``build/flow/checks/integration_figures.txt``: it reads the final database and its SPEF in one OpenROAD session per
+corner, the views, their read-back and the sign-off report, and fails when one of them is missing or cannot be read.
+The figures of run r24 below and above were printed by it.
 
-The views were written by ``make views`` from run r19e's ``6_final.odb``, ``6_final.gds`` and ``6_final.spef``, and
+Read-back of run r24
+~~~~~~~~~~~~~~~~~~~~
+
+The views were written by ``make views`` from run r24's ``6_final.odb``, ``6_final.gds`` and ``6_final.spef``, and
 read back by ``make views-check``. The outline matched the die (316.71 by 160.65 um), all 1,316 port bits of the RTL
 top were pins of the abstract and of both models with their directions, every pin lay on its edge and layer, and the
 supply nets had 34 (``VDD``) and 35 (``VSS``) straps on M9 and 23 each on M8. No port figure passes through an SRAM,
-so none rests on the SRAMs' typical-only timing view. The check failed on run r19e, on 1,307 of the 1,308
-clock-to-output figures (654 outputs at two corners), as the first table shows; run r19, before the ECO round, read
-the same.
+so none rests on the SRAMs' typical-only timing view. The check failed on run r24, on 1,307 of the 1,308
+clock-to-output figures (654 outputs at two corners), as the first table shows.
 
 .. list-table::
    :header-rows: 1
@@ -472,7 +487,7 @@ the same.
    * - SS
      - Clock-to-output
      - 654
-     - 11.69
+     - 11.72
    * - FF
      - Setup
      - 612
@@ -484,7 +499,7 @@ the same.
    * - FF
      - Clock-to-output
      - 654
-     - 5.29
+     - 5.26
 
 The next tables give the worst figure of each interface in the model, and in parentheses the margin that the block's
 derates add to it. A setup or hold figure counts from the edge at the block's clock pin, positive when the data must
@@ -499,33 +514,33 @@ test row are the ``scan_in`` pins in the ``func`` mode.
      - Hold (ps)
      - Clock-to-output (ps)
    * - Bus in
-     - -15.0 (+24.1)
-     - 259.5 (+24.8)
+     - 21.4 (+32.2)
+     - 218.9 (+32.9)
      -
    * - Descriptor
-     - -32.9 (+23.4)
-     - 224.8 (+21.7)
-     - 553.5 (+23.1)
+     - -32.3 (+23.7)
+     - 230.4 (+22.4)
+     - 532.7 (+22.0)
    * - Estimates
-     - 46.8 (+25.9)
-     - 208.1 (+19.7)
-     - 702.5 (+23.7)
+     - 58.3 (+25.3)
+     - 165.4 (+23.5)
+     - 661.9 (+22.2)
    * - Pilots
-     - -22.9 (+21.8)
-     - 195.8 (+22.0)
-     - 557.7 (+26.7)
+     - -48.3 (+22.6)
+     - 216.0 (+22.4)
+     - 549.3 (+26.2)
    * - Ring
-     - 380.3 (+32.4)
-     - 96.1 (+13.8)
-     - 344.5 (+6.3)
+     - 379.9 (+33.8)
+     - 103.6 (+14.0)
+     - 355.3 (+5.5)
    * - Test
-     - -21.5 (+34.1)
-     - 245.0 (+35.0)
+     - -42.8 (+26.4)
+     - 242.6 (+26.6)
      -
    * - Bus out
      -
      -
-     - 507.3 (+17.0)
+     - 531.7 (+15.9)
 
 .. list-table::
    :header-rows: 1
@@ -535,33 +550,33 @@ test row are the ``scan_in`` pins in the ``func`` mode.
      - Hold (ps)
      - Clock-to-output (ps)
    * - Bus in
-     - -24.2 (+14.0)
-     - 156.1 (+14.5)
+     - -17.7 (+18.4)
+     - 149.9 (+18.9)
      -
    * - Descriptor
-     - -38.2 (+14.1)
-     - 149.4 (+12.6)
-     - 312.0 (+13.4)
+     - -12.9 (+15.3)
+     - 149.0 (+13.1)
+     - 299.6 (+12.8)
    * - Estimates
-     - -10.3 (+17.3)
-     - 139.4 (+11.9)
-     - 424.0 (+15.6)
+     - 19.8 (+15.8)
+     - 130.7 (+13.9)
+     - 389.4 (+14.4)
    * - Pilots
-     - -48.7 (+12.5)
-     - 142.1 (+13.4)
-     - 330.1 (+15.8)
+     - -64.8 (+13.1)
+     - 149.7 (+13.6)
+     - 322.3 (+15.4)
    * - Ring
-     - 202.6 (+18.8)
-     - 70.4 (+8.9)
-     - 194.1 (+4.2)
+     - 216.4 (+19.8)
+     - 75.7 (+8.2)
+     - 202.2 (+4.6)
    * - Test
-     - -24.5 (+20.3)
-     - 147.1 (+20.8)
+     - -9.9 (+17.4)
+     - 156.9 (+17.7)
      -
    * - Bus out
      -
      -
-     - 302.9 (+10.3)
+     - 313.5 (+10.8)
 
 The last table gives each interface's earliest clock-to-output with derates and its smallest model figure, which is
 a latest one, and the largest gap between the two at any one output.
@@ -577,40 +592,40 @@ a latest one, and the largest gap between the two at any one output.
      - Model, FF (ps)
      - Gap, FF (ps)
    * - Bus out
-     - 373.8
-     - 433.2
-     - 70.7
-     - 219.4
-     - 245.8
-     - 30.2
+     - 392.6
+     - 450.6
+     - 76.5
+     - 234.7
+     - 261.9
+     - 31.8
    * - Descriptor
-     - 406.7
-     - 553.5
-     - 146.8
-     - 237.2
-     - 312.0
-     - 74.9
+     - 408.3
+     - 532.7
+     - 124.3
+     - 237.8
+     - 299.6
+     - 61.8
    * - Estimates
-     - 336.0
-     - 388.9
-     - 265.0
-     - 215.1
-     - 244.6
-     - 166.7
+     - 326.0
+     - 374.1
+     - 199.1
+     - 196.2
+     - 221.2
+     - 113.8
    * - Pilots
-     - 436.0
-     - 557.7
-     - 121.7
-     - 271.0
-     - 330.1
-     - 59.1
+     - 423.1
+     - 549.3
+     - 126.2
+     - 250.7
+     - 322.3
+     - 71.5
    * - Ring
-     - 271.9
-     - 309.2
-     - 50.6
-     - 156.0
-     - 175.4
-     - 25.2
+     - 280.8
+     - 327.0
+     - 52.0
+     - 165.0
+     - 186.3
+     - 26.6
 
 To see the check fail on each bad input kept in ``tests/cases/flow``, run after ``make views-check``::
 

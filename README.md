@@ -123,7 +123,8 @@ Closed, with the run that shows it:
 - Hand-off views (`make views`, one OpenROAD session a corner, without input drivers) and their read-back
   (`make views-check`): on runs r19, r19e and r24 the abstract's size, all 1,316 RTL port bits on the abstract and both timing
   models, and the models' setup and hold at the port registers (equal to the block's own timing) pass; see Open
-  for clock-to-output. The integration notes (`doc/integration.rst`) carry r19e's figures.
+  for clock-to-output. The integration notes (`doc/integration.rst`) carry r24's figures, as `make
+  integration-figures` printed them from r24's final database, views, read-back and whole sign-off run.
 - Timing repair stages: repair on global-route parasitics (`flow/global_route.tcl`) and a scripted ECO stage on the
   routed database with extracted parasitics read per corner (`make eco`, `flow/eco.tcl`), which `make final` reads.
   Its hold mend (`flow/eco_hold_mend.tcl`) was tried on OpenROAD's gcd example (43 buffers, hold -51.6 to +13.9 ps;
@@ -217,9 +218,6 @@ Open (every sign-off miss stands in `signoff/pending` with its figure):
   faster a core than r21's, where detailed routing alone took 2 h 53 min (runs/r21_route_memory_batches.rst). On
   machines of r21's speed the whole flow needs well over the 5 h 30 min aim, with the ECO round's routing of every
   net (65 minutes in r24) as the largest part that a repair of the touched nets alone would save.
-- Integration notes: their figures (insertion delays, port timing, views read-back) are still those of run r19e,
-  on the RTL before the ring parser mend. `make integration-figures` (since `ec3a1f0`) prints every one of them from
-  a run's files and has printed r24's, but the notes are not yet rewritten with them.
 
 Mutant survivors (signoff `mutants` in r24's whole run on the RTL of `be497e8`, the same three as on `eafd60a` and in CI):
 
