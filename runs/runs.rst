@@ -340,6 +340,17 @@ count (buffers and ties included) and the placed instance count (taps and repair
      - 0 (fresh global routes)
      - 0 after 7 passes (30,509, 3,181, 2,004, 49, 4, 4, 0) in 1 h 23 min at 12 threads, peak 46.7 GB
      - 312.4 x 156.3
+   * - r26
+     - ``be497e8``
+     - the tree stage again on r24's placement with the SRAM clock buffers placed before balancing (flow of ``fdf9e36``, 12 threads), global and detailed routing and the ECO stage's default round (runs/r26_tree_mend_layout.rst)
+     - 123,931
+     - 57.4% of the core after the tree; 1,066 cells added and 39 changed by the ECO round
+     - -6.4 after the tree, -9.7 at global routing, +0.1 routed and extracted, +12.7 after the ECO round
+     - -0.01 after the tree, -0.01 at global routing, 0.0 after the ECO round
+     - +9.5 after the tree, -16.9 at global routing, -27.7 routed and extracted at FF, -6.2 at FF after the ECO round
+     - 0 at global routing
+     - 0 after 5 passes (19,558, 2,861, 1,791, 37, 0) in 59 min at 12 threads, peak 46.3 GB; after the ECO round 0 after 7 passes (19,544, 2,811, 1,698, 50, 4, 4, 0) in 1 h 18 min, peak 47.8 GB
+     - 312.4 x 156.3
 
 Hold figures before the tree are those of the SRAM inputs, which the clock tree stage repairs. Runs r01 and r02 were made with the flow
 scripts of commit ``da30cc8`` in their working state of the time; r03 with that commit's scripts.

@@ -34,7 +34,11 @@ worst -101.4 ps; clock slew 63.6 ps at TT on 7 pins against 60), **electrical** 
 worst 0.3249 ns against 0.32) and **routing**.
 
 Run r25, a second ECO round on r24's result, brought the port registers inside the clock window by the flow's clock report but lost setup
-(-60.1 ps), so it is a record, not the layout (Open, below). Runs r19 to r23 were built from the RTL before the ring parser mend and are kept as records: r19e (r19 after its
+(-60.1 ps), so it is a record, not the layout (Open, below). Run r26 (runs/r26_tree_mend_layout.rst) built a new layout from
+the tree stage with the SRAM clock buffers placed before balancing: signoff's routing check passes on it and setup
+reads +12.7 ps at SS with 1 port register outside the clock window, but hold misses by 6.4 ps at FF at the pass-through
+inputs, 17 pins exceed the slew limit at SS and clock slew reads 91.8 ps at TT,
+so it has no whole sign-off run yet and r24 stays the layout (Open, below). Runs r19 to r23 were built from the RTL before the ring parser mend and are kept as records: r19e (r19 after its
 ECO round) had ended at setup -24.2 ps, 3 port registers outside the window and 25 slew pins at SS, and r23's clock
 corrections extracted at setup -101.9 ps and hold -107.4 ps. Every figure below names the run or check that produced
 it. Figures of runs before r24 rest on the earlier RTL. Bench, coverage and mutant figures come from r24's whole
@@ -148,8 +152,8 @@ Open (every sign-off miss stands in `signoff/pending` with its figure):
   tree; once they moved behind their own buffers, the estimate output's branch ran 56 ps earlier and 120 of its 137
   port registers were early. Since `079a538` the buffers go in before the balancing. Rerun on r24's placement, the
   tree stage then reads 5 port registers outside both in its own count and in the clock report (r24: 9 against
-  120), register arrivals 319.3 to 427.3 ps and SRAM clocks 321.7 to 333.3 ps against a mean of 375.0 ps; no
-  routed layout has this tree yet. On r24's layout, sign-off reads 220 of 1,251 port registers outside at SS and
+  120), register arrivals 319.3 to 427.3 ps and SRAM clocks 321.7 to 333.3 ps against a mean of 375.0 ps; of
+  the routed layouts only r26's has this tree (below). On r24's layout, sign-off reads 220 of 1,251 port registers outside at SS and
   clock slew 63.6 ps at TT on 7 pins, and three SRAMs are not ahead of the mean.
 - Run r25 (runs/r25_port_groups_eco.rst): a second ECO round on r24's result (`FLOW_ECO_ROUNDS=2 FLOW_ECO_FIRST=2`,
   ECO scripts of `2ec7622`, outside the default since `1ec39a7`) moved two pass-through gate copies, ten estimate
@@ -157,6 +161,16 @@ Open (every sign-off miss stands in `signoff/pending` with its figure):
   every net from fresh global routes with no violation. Its clock report reads 6 port registers outside (r24: 290)
   and every SRAM ahead of the mean, but extracted setup fell to -60.1 ps in the filter lanes and hold to -33.7 ps
   at SS, so no sign-off run was made and r24 stays the block's layout. The cause of the lanes' loss was not read.
+- Run r26 (runs/r26_tree_mend_layout.rst): the tree stage of `fdf9e36` on r24's placement, then global and
+  detailed routing and the ECO stage's default round at 12 threads. Routed and extracted before the ECO round, setup
+  read +0.1 ps at SS (r24: -42.8 ps) and hold -27.7 ps at FF; after the round, whose routing of all nets ended with no
+  violation, `signoff run --only slack,clocks,electrical,routing` on `5_4_eco.odb` read setup +12.7 ps at SS
+  (r24: +6.2 ps), hold +17.0 ps at SS, +5.2 ps at TT and -6.4 ps at FF (8 endpoints, all `pass_in_data` to the
+  pass-through's first stage; r24: +1.6 ps at FF), 17 pins over the slew limit at SS (worst 0.328 ns, window 1
+  scan enable pins; r24: 7), 1 of 1,251 port registers outside the clock window at SS (r24: 220), clock slew
+  91.8 ps at TT on 7 pins (r24: 63.6 ps) and the routing check clean (r24: one marker). Hold, slew and clock slew go backwards, so r26 is not
+  the layout; a second ECO round on its result for the pass-through input hold and the scan enable slew, and a
+  whole sign-off run, are not done.
 - ECO stage: the round that routes every net again works (r19e: 69.5 minutes of routing at 46.6 GB, no violation;
   its repair estimate was 16 ps pessimistic). Routing the touched nets alone kept every other net's wires but took
   47.8 GB like a full routing and stopped after 36 minutes with DRT-1231 at a scan input, which the stage's retry did
