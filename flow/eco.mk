@@ -3,13 +3,13 @@
 # Repair rounds on the routed database, each in its own session
 # Settings given as a list hold one word for each round.
 # Round 1, the default, has run r19e's settings: no clock corrections and no slew margin, repair, the hold mend
-# (flow/eco_hold_mend.tcl), and every net routed again. Round 2 (FLOW_ECO_ROUNDS=2) moves the groups of port
-# registers that lie outside sign-off's window about the mean clock arrival by their gate or leaf buffer, then
-# single port registers (flow/eco_clock.tcl, rules groups and registers), sizes up the scan enable leaf buffers
+# (flow/eco_hold_mend.tcl), and every net routed again. Round 2 (FLOW_ECO_ROUNDS=2) moves leaf buffers whose clock
+# pins exceed the slew aim to their registers, and single port registers that lie outside sign-off's window about
+# the mean clock arrival (flow/eco_clock.tcl, rules leaves and registers), sizes up the scan enable leaf buffers
 # whose scan inputs come within 5% of the slew limit at SS, repairs, and routes every net again from fresh global
-# routes. On run r24's result (run r25, runs/r25_port_groups_eco.rst) it routed clean and took the clock report's
-# port registers outside the window from 290 to 6, but extracted at setup -60.1 ps in the filter lanes, so it is not
-# the default.
+# routes. With whole groups of port registers moved in place of leaf buffers, on run r24's result (run r25,
+# runs/r25_port_groups_eco.rst), it routed clean and took the clock report's port registers outside the window from
+# 290 to 6, but extracted at setup -60.1 ps in the filter lanes. Round 2 is not in the default flow.
 # The clock corrections leaves and gates with a 5% slew margin (FLOW_ECO_CLOCK=1 FLOW_ECO_SLEW_MARGIN=5) routed clean
 # as a first round on run r23, but extracted at setup -101.9 ps and hold -107.4 ps (runs/r23_eco_clock_all_nets.rst).
 # FLOW_ECO_FIRST starts at a later round, from the saved result of the round before it. FLOW_ECO_MARKERS names a copy
@@ -32,7 +32,10 @@ FLOW_ECO_ENABLE_LIMIT ?= 320
 # registers) or a comma-separated list of rules; and the slew at the slow corner above which a leaf buffer moves to
 # its registers (ps): sign-off's limit is 60 ps at TT, and on run r19e the flow's extraction read some of the clock
 # pins that sign-off found at 67 to 69 ps under 60
-FLOW_ECO_CLOCK ?= 0 groups,registers
+# Round 2 moves leaf buffers over the slew and single port registers, not whole groups: the group moves of run r25
+# hung ten estimate output leaf buffers on three leaf nets, and that round lost 60.1 ps of setup. On run r26's round
+# 1 a dry run of leaves and registers moved one leaf buffer (lane 0, 95.6 ps at SS) and six port registers.
+FLOW_ECO_CLOCK ?= 0 leaves,registers
 FLOW_ECO_CLOCK_SLEW ?= 50
 # Surplus hold buffers off setup-critical paths first (flow/eco_unhold.tcl), keeping this much hold (ps)
 FLOW_ECO_UNHOLD ?= 1

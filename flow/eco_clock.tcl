@@ -123,32 +123,17 @@ proc clock_slacks {registers} {
 }
 
 # Rule 1: a leaf buffer whose loads lie close together moves to their centre, when its register clock pins exceed
-# ECO_CLOCK_SLEW or its wire to them crosses an SRAM
+# ECO_CLOCK_SLEW at the slow corner
 # A clock pin's slew behind a BUFx12 is set by its wire, so the corners read about alike. Sign-off holds clock pins
-# to 60 ps at TT, and its own extraction read some of run r19e's pins higher than the flow's did (a lane gate's leaf
-# net across window SRAM 2: 67 to 69 ps at sign-off, under 50 ps here), so a wire across a macro counts as well.
+# to 60 ps at TT. On run r19e the flow's extraction read some pins lower than sign-off did (a lane gate's leaf net
+# across window SRAM 2: 67 to 69 ps at sign-off, under 50 ps here), so a wire across a macro used to count as well.
+# On run r26 the two agree: the only leaf net over 50 ps at SS in the flow's extraction (95.6 ps, lane 0's
+# clknet_2_2__leaf_gen_lane[0].u_filter_lane/lane_clock_part10, round window SRAM 2) is the only one that sign-off
+# reads over 60 ps at TT (91.8 ps), while the macro test picked eleven more leaf buffers at 24 to 40 ps, whose new
+# wires would be drawn for no gain (run r23's moved coefficient path leaf took a routed detour and lost 107 ps of
+# hold). The slew alone decides now.
 # Only leaf buffers move: a branch buffer's loads are spread by design.
 if {"leaves" in $clock_rules} {
-  set clock_macros {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      lappend clock_macros [$inst getBBox]
-    }
-  }
-  proc clock_crosses_macro {x0 y0 x1 y1} {
-    global clock_macros clock_units
-    set steps [expr {max(1, int((abs($x1 - $x0) + abs($y1 - $y0)) / $clock_units))}]
-    for {set i 0} {$i <= $steps} {incr i} {
-      set x [expr {$x0 + ($x1 - $x0) * $i / double($steps)}]
-      set y [expr {$y0 + ($y1 - $y0) * $i / double($steps)}]
-      foreach box $clock_macros {
-        if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
-          return 1
-        }
-      }
-    }
-    return 0
-  }
   set clock_slew_limit $::env(ECO_CLOCK_SLEW)
   set clock_spread [expr {40 * $clock_units}]
   set clock_offset [expr {10 * $clock_units}]
@@ -163,25 +148,31 @@ if {"leaves" in $clock_rules} {
     set worst 0.0
     set xs {}
     set ys {}
+    set dummies {}
     set leaf 1
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
       set load [$iterm getInst]
-      # The tree builder's dummy loads (clkload*) sit among the registers
-      set dummy [string match clkload* [$load getName]]
-      if {!$dummy && ([$load findITerm CLK] eq "NULL" || [string match ICG* [[$load getMaster] getName]])} {
+      # The tree builder's dummy loads (clkload*) add load to balance the leaf's delay: they stay beside the buffer
+      # and move with it, and do not count towards the registers' centre. Run r26's lane 0 leaf net
+      # clknet_2_2__leaf_gen_lane[0].u_filter_lane/lane_clock_part10 drove a dummy beside its buffer west of window
+      # SRAM 2 and seven registers east of it, 91.8 ps at TT at sign-off: counted with the registers, the dummy drew
+      # the centre 3 um back towards the macro.
+      if {[string match clkload* [$load getName]]} {
+        lappend dummies $load
+        continue
+      }
+      if {[$load findITerm CLK] eq "NULL" || [string match ICG* [[$load getMaster] getName]]} {
         set leaf 0
         break
       }
       lassign [pin_centre $iterm] x y
       lappend xs $x
       lappend ys $y
-      if {!$dummy} {
-        set slew [get_property [sta::find_pin [$load getName]/CLK] slew_max]
-        set worst [expr {max($worst, $slew)}]
-      }
+      set slew [get_property [sta::find_pin [$load getName]/CLK] slew_max]
+      set worst [expr {max($worst, $slew)}]
     }
     if {!$leaf || [llength $xs] == 0} {
       continue
@@ -193,7 +184,7 @@ if {"leaves" in $clock_rules} {
     lassign [clock_centre $inst] x y
     set offset [expr {abs($x - $cx) + abs($y - $cy)}]
     if {$spread > $clock_spread || $offset <= $clock_offset
-        || ($worst <= $clock_slew_limit && ![clock_crosses_macro $x $y $cx $cy])} {
+        || $worst <= $clock_slew_limit} {
       continue
     }
     set master [$inst getMaster]
@@ -201,6 +192,13 @@ if {"leaves" in $clock_rules} {
     $inst setPlacementStatus PLACED
     lappend clock_moved_cells [$inst getName]
     clock_note_inst $inst
+    foreach dummy $dummies {
+      set dummy_master [$dummy getMaster]
+      $dummy setLocation [expr {$cx - [$dummy_master getWidth] / 2}] [expr {$cy - [$dummy_master getHeight] / 2}]
+      $dummy setPlacementStatus PLACED
+      lappend clock_moved_cells [$dummy getName]
+      clock_note_inst $dummy
+    }
     clock_report [format "clock_moved %s slew_ps %.1f from %.1f,%.1f to %.1f,%.1f" [$inst getName] $worst \
       [expr {$x / double($clock_units)}] [expr {$y / double($clock_units)}] [expr {$cx / double($clock_units)}] \
       [expr {$cy / double($clock_units)}]]
