@@ -351,6 +351,17 @@ count (buffers and ties included) and the placed instance count (taps and repair
      - 0 at global routing
      - 0 after 5 passes (19,558, 2,861, 1,791, 37, 0) in 59 min at 12 threads, peak 46.3 GB; after the ECO round 0 after 7 passes (19,544, 2,811, 1,698, 50, 4, 4, 0) in 1 h 18 min, peak 47.8 GB
      - 312.4 x 156.3
+   * - r27
+     - ``be497e8``
+     - second ECO round on r26's result: one leaf buffer and six port registers moved, seven scan enable leaves sized up, fresh global routes, every net routed again (flow of ``9ea7ff8``; runs/r27_second_round_fresh_routes.rst)
+     - 123,931
+     - 196 cells added and 38 changed, 7 clock moves
+     - +20.2 after repair (estimate), -76.0 extracted
+     - 0.0 after repair (estimate), -0.55 extracted
+     - +10.0 after repair at FF (estimate), -1.4 extracted at FF
+     - 0 (fresh global routes)
+     - 0 after 7 passes (30,920, 3,058, 1,796, 50, 14, 14, 0) in 1 h 18 min at 12 threads, peak 47.8 GB
+     - 312.4 x 156.3
 
 Hold figures before the tree are those of the SRAM inputs, which the clock tree stage repairs. Runs r01 and r02 were made with the flow
 scripts of commit ``da30cc8`` in their working state of the time; r03 with that commit's scripts.

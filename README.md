@@ -38,7 +38,10 @@ Run r25, a second ECO round on r24's result, brought the port registers inside t
 the tree stage with the SRAM clock buffers placed before balancing: signoff's routing check passes on it and setup
 reads +12.7 ps at SS with 1 port register outside the clock window, but hold misses by 6.4 ps at FF at the pass-through
 inputs, 17 pins exceed the slew limit at SS and clock slew reads 91.8 ps at TT,
-so it has no whole sign-off run yet and r24 stays the layout (Open, below). Runs r19 to r23 were built from the RTL before the ring parser mend and are kept as records: r19e (r19 after its
+so it has no whole sign-off run yet and r24 stays the layout (Open, below). Run r27 (runs/r27_second_round_fresh_routes.rst), a second ECO
+round on r26's result, moved r26's slowest clock leaf buffer and six port registers and routed clean, but extracted
+at setup -76.0 ps at SS: its fresh global routes redrew long lane 0 nets across the SRAMs that the repair had timed
+on the round before's wires, so it is a record too. Runs r19 to r23 were built from the RTL before the ring parser mend and are kept as records: r19e (r19 after its
 ECO round) had ended at setup -24.2 ps, 3 port registers outside the window and 25 slew pins at SS, and r23's clock
 corrections extracted at setup -101.9 ps and hold -107.4 ps. Every figure below names the run or check that produced
 it. Figures of runs before r24 rest on the earlier RTL. Bench, coverage and mutant figures come from r24's whole
@@ -171,6 +174,14 @@ Open (every sign-off miss stands in `signoff/pending` with its figure):
   91.8 ps at TT on 7 pins (r24: 63.6 ps) and the routing check clean (r24: one marker). Hold, slew and clock slew go backwards, so r26 is not
   the layout; a second ECO round on its result for the pass-through input hold and the scan enable slew, and a
   whole sign-off run, are not done.
+- Run r27 (runs/r27_second_round_fresh_routes.rst): round 2 of the ECO stage on r26's result (`make eco
+  FLOW_ECO_ROUNDS=2 FLOW_ECO_FIRST=2`, flow of `9ea7ff8`) moved the lane 0 leaf buffer whose net ran round window
+  SRAM 2 (95.6 ps at SS) to its registers, with its dummy load, moved six port registers nearer the mean and sized
+  up seven scan enable leaf buffers; repair reached setup +20.2 ps and hold +10.0 ps at FF on its estimate, and
+  routing of every net ended with no violation. Extracted, hold reads -1.4 ps at FF (r26: -6.2 ps) but setup
+  -76.0 ps at SS, in lane 0's `stage6_accumulators`: a round after the first draws fresh global routes for every
+  net, and two nets of the worst path that the round did not touch came out at 31.1 fF and 4.39 kohm (round 1: 23.8
+  fF, 2.09 kohm) and 15.1 fF and 2.73 kohm (9.6 fF, 1.08 kohm). No sign-off run was made on it.
 - ECO stage: the round that routes every net again works (r19e: 69.5 minutes of routing at 46.6 GB, no violation;
   its repair estimate was 16 ps pessimistic). Routing the touched nets alone kept every other net's wires but took
   47.8 GB like a full routing and stopped after 36 minutes with DRT-1231 at a scan input, which the stage's retry did
