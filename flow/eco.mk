@@ -9,7 +9,12 @@
 # whose scan inputs come within 5% of the slew limit at SS, repairs, and routes every net again from fresh global
 # routes. With whole groups of port registers moved in place of leaf buffers, on run r24's result (run r25,
 # runs/r25_port_groups_eco.rst), it routed clean and took the clock report's port registers outside the window from
-# 290 to 6, but extracted at setup -60.1 ps in the filter lanes. Round 2 is not in the default flow.
+# 290 to 6, but extracted at setup -60.1 ps in the filter lanes. As it stands, on run r26's result (run r27,
+# runs/r27_second_round_fresh_routes.rst), it routed clean and took hold at FF from -6.2 to -1.4 ps, but extracted at
+# setup -76.0 ps: the fresh global routes redrew long lane 0 nets across the SRAMs that the repair had timed on round
+# 1's wires, at up to twice their resistance. With FLOW_ECO_REROUTE="all touched" the round keeps every untouched
+# net's wire through its fresh global routes (flow/eco.tcl) and routes the touched nets alone (run r28,
+# runs/r28_second_round_kept_wires.rst). Round 2 is not in the default flow.
 # The clock corrections leaves and gates with a 5% slew margin (FLOW_ECO_CLOCK=1 FLOW_ECO_SLEW_MARGIN=5) routed clean
 # as a first round on run r23, but extracted at setup -101.9 ps and hold -107.4 ps (runs/r23_eco_clock_all_nets.rst).
 # FLOW_ECO_FIRST starts at a later round, from the saved result of the round before it. FLOW_ECO_MARKERS names a copy

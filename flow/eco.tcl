@@ -107,16 +107,28 @@ proc net_pins {} {
 # +0.6 ps of setup, and its new hold buffers, judged without their wires, left -37.2 ps after routing.
 remove_fillers
 
-# Route every net globally again when the input comes from an earlier round and this round redraws every net
+# Route every net globally again when the input comes from an earlier round
 # Round 1 on run r24 left the guides of scan_enable_leaf_122_output short of a scan input that its legalization had
-# moved (31 of 32 pins), and round 2's repair_design stopped on that net (RSZ-0074). Such a round draws every net
-# anew from its guides, so fresh guides cost only the global router's time. The global router skips a net that
-# has wires, so every signal wire goes now rather than before detailed routing. The layer use is the stage's own
-# (flow/global_route.tcl).
-if {$::env(ECO_REROUTE) eq "all" && [string match 5_4_eco_* $::env(ECO_INPUT)]} {
+# moved (31 of 32 pins), and round 2's repair_design stopped on that net (RSZ-0074); on run r26's round-1 result the
+# same happened on the estimate output's net _001955_, whose guides end 6 nm into a scan input that the global router
+# places in the next routing cell. So a later round draws fresh global routes for every net. The global router skips
+# a net that has wires. A round that redraws every net removes every signal wire now rather than before detailed
+# routing. A round that routes the touched nets alone keeps the other nets' wires: they are detached from their nets
+# while the global router runs and attached again after it, so that those nets come out of the round as they were
+# timed. Run r27's round 2, which redrew every net, found two untouched lane 0 nets across the SRAMs at up to twice
+# their round-1 resistance and lost 76 ps of setup (runs/r27_second_round_fresh_routes.rst). The layer use is the
+# stage's own (flow/global_route.tcl).
+if {[string match 5_4_eco_* $::env(ECO_INPUT)]} {
+  set detached {}
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+      if {$::env(ECO_REROUTE) eq "all"} {
+        odb::dbWire_destroy [$net getWire]
+      } else {
+        set wire [$net getWire]
+        $wire detach
+        lappend detached $wire $net
+      }
     }
   }
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -128,6 +140,16 @@ if {$::env(ECO_REROUTE) eq "all" && [string match 5_4_eco_* $::env(ECO_INPUT)]} 
   pin_access
   global_route -congestion_report_file $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_input_congestion.rpt \
     -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+  foreach {wire net} $detached {
+    $wire attach $net
+  }
+  foreach {wire net} $detached {
+    if {[$net getWire] ne $wire} {
+      error "eco: the wire of [$net getName] was not attached again"
+    }
+  }
+  puts $report [format "round %d wires_kept %d" $round [expr {[llength $detached] / 2}]]
+  flush $report
   step_done input_global_route
 }
 global_route -start_incremental

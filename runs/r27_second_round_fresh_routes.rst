@@ -94,9 +94,11 @@ on r27 only.
 The clock moves held: the flow's extraction reads hold at SS +13.4 ps and at FF -1.4 ps (r26: -6.2 ps), which the
 repair took from the pass-through inputs. No sign-off run was made on r27, since its setup fails by far.
 
-Next: round 2 with the touched nets routed alone (``FLOW_ECO_REROUTE="all touched"``), so that every other net
-keeps the wires that were timed. That mode has not run since its retry on DRT-1231 (a pin without access point)
-was written.
+Round 2 with the touched nets alone
+-----------------------------------
+
+The same round with only the touched nets routed again, which keeps every other net's wire, is run r28
+(runs/r28_second_round_kept_wires.rst).
 
 The timing model's output pins
 ------------------------------

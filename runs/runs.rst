@@ -362,6 +362,17 @@ count (buffers and ties included) and the placed instance count (taps and repair
      - 0 (fresh global routes)
      - 0 after 7 passes (30,920, 3,058, 1,796, 50, 14, 14, 0) in 1 h 18 min at 12 threads, peak 47.8 GB
      - 312.4 x 156.3
+   * - r28
+     - ``be497e8``
+     - second ECO round on r26's result as r27's, with the untouched nets' wires kept through fresh global routes and the touched nets routed alone (runs/r28_second_round_kept_wires.rst); stopped in routing
+     - 123,931
+     - 196 cells added and 44 changed, 7 clock moves
+     - -6.9 after repair (estimate)
+     - -0.01 after repair (estimate)
+     - +10.0 after repair at FF (estimate)
+     - 0 (fresh global routes)
+     - stopped in the third pass on two pins without an access point (DRT-1231), after 10,832 and 1,771 violations in 23.3 and 22.0 min; no routed result
+     - 312.4 x 156.3
 
 Hold figures before the tree are those of the SRAM inputs, which the clock tree stage repairs. Runs r01 and r02 were made with the flow
 scripts of commit ``da30cc8`` in their working state of the time; r03 with that commit's scripts.

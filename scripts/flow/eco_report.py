@@ -24,6 +24,7 @@ FORMS = [
     re.compile(r"^round (\d+) unhold_removed (\d+) unhold_moved (\d+)$"),
     re.compile(r"^round (\d+) unreachable_pin \S+$"),
     re.compile(r"^round (\d+) neighbour_nets (\d+)$"),
+    re.compile(r"^round (\d+) wires_kept (\d+)$"),
     re.compile(r"^round (\d+) clock_changes (\d+)$"),
     re.compile(r"^round (\d+) clock_moved \S+ slew_ps -?\d+\.\d from -?\d+\.\d,-?\d+\.\d to -?\d+\.\d,-?\d+\.\d$"),
     re.compile(r"^round (\d+) clock_gate_kept \S+ capture_ps -?\d+\.\d launch_ps -?\d+\.\d$"),

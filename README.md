@@ -41,7 +41,10 @@ inputs, 17 pins exceed the slew limit at SS and clock slew reads 91.8 ps at TT,
 so it has no whole sign-off run yet and r24 stays the layout (Open, below). Run r27 (runs/r27_second_round_fresh_routes.rst), a second ECO
 round on r26's result, moved r26's slowest clock leaf buffer and six port registers and routed clean, but extracted
 at setup -76.0 ps at SS: its fresh global routes redrew long lane 0 nets across the SRAMs that the repair had timed
-on the round before's wires, so it is a record too. Runs r19 to r23 were built from the RTL before the ring parser mend and are kept as records: r19e (r19 after its
+on the round before's wires, so it is a record too. Run r28 (runs/r28_second_round_kept_wires.rst), the same round
+with every untouched net's wire kept through fresh global routes, passed the repair but stopped in detailed routing
+on two pins without an access point (DRT-1231), as the touched-net routing did on r19 and r22; it has no routed
+result. Runs r19 to r23 were built from the RTL before the ring parser mend and are kept as records: r19e (r19 after its
 ECO round) had ended at setup -24.2 ps, 3 port registers outside the window and 25 slew pins at SS, and r23's clock
 corrections extracted at setup -101.9 ps and hold -107.4 ps. Every figure below names the run or check that produced
 it. Figures of runs before r24 rest on the earlier RTL. Bench, coverage and mutant figures come from r24's whole
@@ -182,10 +185,18 @@ Open (every sign-off miss stands in `signoff/pending` with its figure):
   -76.0 ps at SS, in lane 0's `stage6_accumulators`: a round after the first draws fresh global routes for every
   net, and two nets of the worst path that the round did not touch came out at 31.1 fF and 4.39 kohm (round 1: 23.8
   fF, 2.09 kohm) and 15.1 fF and 2.73 kohm (9.6 fF, 1.08 kohm). No sign-off run was made on it.
+- Run r28 (runs/r28_second_round_kept_wires.rst): the same round with `FLOW_ECO_REROUTE="all touched"`. Since
+  this run the stage detaches every wire while a later round's fresh global routes are drawn and attaches it again
+  after, so the untouched nets keep the wires that were timed (138,657 kept) and `repair_design` no longer stops on
+  round 1's short guides (RSZ-0074 on net `_001955_`). Repair ended at setup -6.9 ps on its estimate (not read).
+  Routing of the 2,930 touched and neighbour nets took 23.3 and 22.0 minutes for its first two passes, as long as
+  routing every net, and stopped in the third on two pins without an access point that no change came near
+  (DRT-1231); the stage's retry starts the router over for one pin at a time and was stopped by hand. No routed
+  result.
 - ECO stage: the round that routes every net again works (r19e: 69.5 minutes of routing at 46.6 GB, no violation;
   its repair estimate was 16 ps pessimistic). Routing the touched nets alone kept every other net's wires but took
   47.8 GB like a full routing and stopped after 36 minutes with DRT-1231 at a scan input, which the stage's retry did
-  not recognise; the retry now reads the pin from the router's log, not yet run. So the round is still a whole
+  not recognise; the retry now reads the pin from the router's log (run r28: it found the pin and started the router over). So the round is still a whole
   routing of the block, not the repair of the touched nets alone that the ECO stage aims at. A second round with
   clock corrections ahead of the repair (`flow/eco_clock.tcl`: leaf buffers moved to their registers, a failing
   gate copy re-hung, port registers moved to a copy of their gate nearer the mean; `FLOW_ECO_ROUNDS=2`, not the
